@@ -63,9 +63,9 @@ package scampi_lsc_model_pkg;
 
     // steps seen at the ports, for the wait of each complete warp
     int          step_serial[WARPS];
-    int          step_mark[WARPS];
+    int          step_mark[WARPS][2];
     bit          step_seen[WARPS];
-    int          steps_seen;
+    int          steps_seen[2];
 
     // retire records still to come, oldest first
     expected_record_t records[WARPS][$];
@@ -115,7 +115,7 @@ package scampi_lsc_model_pkg;
         records[w].delete();
         step_seen[w] = 1;
       end
-      steps_seen = 0;
+      steps_seen = '{0, 0};
       open_issue = -1;
       open_retire = -1;
       held.delete();
@@ -252,17 +252,23 @@ package scampi_lsc_model_pkg;
       if (by_return) completions_by_return++;
     endfunction
 
-    // A step is counted when its first beat or record is seen. Steps compacted before this one
-    // completed but not yet seen are counted too: at most one in staging, three in the issue
-    // port's entries and two in the retire queue and output, so the bound is 64 plus 6.
+    // A step is counted when its first beat or record is seen, on that path
+    // only. The issue and retire paths drain on their own, so a step whose
+    // records wait behind a retire stall is overtaken on the issue path by
+    // steps compacted after it, and the reverse. Each path keeps compaction
+    // order, so a warp's wait is the count of steps first seen on its own
+    // path. Steps compacted before this one completed but not yet seen are
+    // counted too: one read in flight, one in staging and three in the issue
+    // entries, or one in the retire queue and two in its output and skid, so
+    // the bound is 64 plus 6.
     localparam int WAIT_LIMIT = 64 + 6;
 
-    function string see_step(int w);
+    function string see_step(int w, int path);
       int waited;
       if (step_seen[w]) return "";
       step_seen[w] = 1;
-      waited = steps_seen - step_mark[w];
-      steps_seen++;
+      waited = steps_seen[path] - step_mark[w][path];
+      steps_seen[path]++;
       if (!step_by_return[w]) return "";
       if (waited > wait_max) wait_max = waited;
       if (waited > WAIT_LIMIT)
@@ -335,7 +341,7 @@ package scampi_lsc_model_pkg;
         return $sformatf("issue beat with no step expected: %s", show_beat(b));
 
       if (beats_seen[w] == 0) begin
-        string late = see_step(w);
+        string late = see_step(w, 0);
         if (late != "") return late;
         step_choice[w] = allowed(step_cycle[w], 0);
         if (step_by_return[w]) begin
@@ -389,7 +395,7 @@ package scampi_lsc_model_pkg;
 
       e = records[w][0];
       if (e.serial == step_serial[w]) begin
-        string late = see_step(w);
+        string late = see_step(w, 1);
         if (late != "") return late;
       end
       if (e.first) hit_choice[w] = allowed(e.cycle, 1);

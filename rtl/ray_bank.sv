@@ -2,10 +2,11 @@ module ray_bank (
   input  logic         clk,
   input  logic         read,
   input  logic [5:0]   read_warp,
-  input  logic         write_held,
-  input  logic         write_compact,
-  input  logic [2:0]   write_return,
-  input  logic         write_launch,
+  input  logic         select_held,
+  input  logic         select_compact,
+  input  logic [2:0]   select_return,
+  input  logic         return_keep,
+  input  logic         select_launch,
   input  logic [5:0]   held_warp,
   input  logic [255:0] held_data,
   input  logic [5:0]   compact_warp,
@@ -21,23 +22,26 @@ module ray_bank (
   logic [5:0]   address;
   logic [255:0] write_data;
 
+  // The read outranks every write and is known late, so it gates only the
+  // enable and the address, and the 256-bit select ignores it.
+  assign write = !read
+               & (select_held | select_compact | select_return[0] | select_return[1]
+                  | (select_return[2] & return_keep) | select_launch);
+
+  assign address = read ? read_warp : (({6{select_held}} & held_warp)
+                                     | ({6{select_compact}} & compact_warp)
+                                     | ({6{select_return[0]}} & return_warp[5:0])
+                                     | ({6{select_return[1]}} & return_warp[11:6])
+                                     | ({6{select_return[2]}} & return_warp[17:12])
+                                     | ({6{select_launch}} & launch_warp));
+
   // write-data select
-  assign write = write_held | write_compact | (|write_return) | write_launch;
-
-  assign address = ({6{read}} & read_warp)
-                 | ({6{write_held}} & held_warp)
-                 | ({6{write_compact}} & compact_warp)
-                 | ({6{write_return[0]}} & return_warp[5:0])
-                 | ({6{write_return[1]}} & return_warp[11:6])
-                 | ({6{write_return[2]}} & return_warp[17:12])
-                 | ({6{write_launch}} & launch_warp);
-
-  assign write_data = ({256{write_held}} & held_data)
-                    | ({256{write_compact}} & compact_data)
-                    | ({256{write_return[0]}} & return_data[255:0])
-                    | ({256{write_return[1]}} & return_data[511:256])
-                    | ({256{write_return[2]}} & return_data[767:512])
-                    | ({256{write_launch}} & launch_data);
+  assign write_data = ({256{select_held}} & held_data)
+                    | ({256{select_compact}} & compact_data)
+                    | ({256{select_return[0]}} & return_data[255:0])
+                    | ({256{select_return[1]}} & return_data[511:256])
+                    | ({256{select_return[2]}} & return_data[767:512])
+                    | ({256{select_launch}} & launch_data);
 
   sram_64x256 u_sram (
     .clk   (clk),

@@ -18,6 +18,7 @@ module return_port (
   output logic               register_first,
   output logic [5:0]         register_warp,
   output logic [1:0]         register_group,
+  output logic [3:0]         register_lanes,
   output logic [3:0]         register_slots,
   output logic [7:0]         register_phase,
   output logic [1:0][5:0]    buffer_warp,
@@ -46,6 +47,7 @@ module return_port (
 
   // slots still to be written, none while the banks are read
   assign accept = ret_valid & ret_ready;
+  assign register_lanes = register_mask;
   assign register_slots = register_first ? (register_mask & outstanding_slots) : register_mask;
   assign register_left = bank_read ? register_slots : (register_slots & ~granted[2]);
   assign buffer_busy[0] = |buffer_slots[0];

@@ -59,6 +59,7 @@ module scampi_lsc #(
   logic               register_first;
   logic [5:0]         register_warp;
   logic [1:0]         register_group;
+  logic [3:0]         register_lanes;
   logic [3:0]         register_slots;
   logic [7:0]         register_phase;
   logic [3:0]         outstanding_slots;
@@ -132,10 +133,10 @@ module scampi_lsc #(
   logic [1:0]            held_group;
   logic [3:0]            held_moved;
   logic [3:0][255:0]     held_ray;
-  logic [LANES-1:0]      write_held;
-  logic [LANES-1:0]      write_compact;
-  logic [LANES-1:0][2:0] write_return;
-  logic [LANES-1:0]      write_launch;
+  logic [LANES-1:0]      select_held;
+  logic [LANES-1:0]      select_compact;
+  logic [LANES-1:0][2:0] select_return;
+  logic [LANES-1:0]      select_launch;
 
   // scan chains are stitched in the layout
   assign scan_out = '0;
@@ -186,6 +187,7 @@ module scampi_lsc #(
     .register_first    (register_first),
     .register_warp     (register_warp),
     .register_group    (register_group),
+    .register_lanes    (register_lanes),
     .register_slots    (register_slots),
     .register_phase    (register_phase),
     .buffer_warp       (buffer_warp),
@@ -227,6 +229,7 @@ module scampi_lsc #(
     .return_first       (register_first),
     .return_warp        (register_warp),
     .return_group       (register_group),
+    .return_lanes       (register_lanes),
     .return_slots       (register_slots),
     .return_outstanding (outstanding_slots),
     .buffer_warp        (buffer_warp),
@@ -274,10 +277,10 @@ module scampi_lsc #(
     .held_valid         (held_valid),
     .held_group         (held_group),
     .held_moved         (held_moved),
-    .write_held         (write_held),
-    .write_compact      (write_compact),
-    .write_return       (write_return),
-    .write_launch       (write_launch)
+    .select_held        (select_held),
+    .select_compact     (select_compact),
+    .select_return      (select_return),
+    .select_launch      (select_launch)
   );
 
   compaction_planner #(.LANES(LANES)) u_planner (
@@ -416,23 +419,24 @@ module scampi_lsc #(
     localparam int SLOT = l % 4;
 
     ray_bank u_bank (
-      .clk           (clk),
-      .read          (read_grant),
-      .read_warp     (attempt_warp),
-      .write_held    (write_held[l]),
-      .write_compact (write_compact[l]),
-      .write_return  (write_return[l]),
-      .write_launch  (write_launch[l]),
-      .held_warp     (held_warp),
-      .held_data     (held_ray[SLOT]),
-      .compact_warp  (beat_warp),
-      .compact_data  (beat_ray[SLOT]),
-      .return_warp   ({register_warp, buffer_warp[1], buffer_warp[0]}),
-      .return_data   ({entry_ray[2][256*SLOT+255:256*SLOT], entry_ray[1][256*SLOT+255:256*SLOT],
-                       entry_ray[0][256*SLOT+255:256*SLOT]}),
-      .launch_warp   (head_warp),
-      .launch_data   (head_data),
-      .read_data     (bank_data[l])
+      .clk            (clk),
+      .read           (read_grant),
+      .read_warp      (attempt_warp),
+      .select_held    (select_held[l]),
+      .select_compact (select_compact[l]),
+      .select_return  (select_return[l]),
+      .return_keep    (register_slots[SLOT]),
+      .select_launch  (select_launch[l]),
+      .held_warp      (held_warp),
+      .held_data      (held_ray[SLOT]),
+      .compact_warp   (beat_warp),
+      .compact_data   (beat_ray[SLOT]),
+      .return_warp    ({register_warp, buffer_warp[1], buffer_warp[0]}),
+      .return_data    ({entry_ray[2][256*SLOT+255:256*SLOT], entry_ray[1][256*SLOT+255:256*SLOT],
+                        entry_ray[0][256*SLOT+255:256*SLOT]}),
+      .launch_warp    (head_warp),
+      .launch_data    (head_data),
+      .read_data      (bank_data[l])
     );
   end
 

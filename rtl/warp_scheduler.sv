@@ -10,6 +10,7 @@ module warp_scheduler #(
   input  logic                  return_first,
   input  logic [5:0]            return_warp,
   input  logic [1:0]            return_group,
+  input  logic [3:0]            return_lanes,
   input  logic [3:0]            return_slots,
   output logic [3:0]            return_outstanding,
   input  logic [1:0][5:0]       buffer_warp,
@@ -68,11 +69,11 @@ module warp_scheduler #(
   input  logic [1:0]            held_group,
   input  logic [3:0]            held_moved,
 
-  // bank ports
-  output logic [LANES-1:0]      write_held,
-  output logic [LANES-1:0]      write_compact,
-  output logic [LANES-1:0][2:0] write_return,
-  output logic [LANES-1:0]      write_launch
+  // bank ports, before the read takes them
+  output logic [LANES-1:0]      select_held,
+  output logic [LANES-1:0]      select_compact,
+  output logic [LANES-1:0][2:0] select_return,
+  output logic [LANES-1:0]      select_launch
 );
 
   // every destination group is four lanes wide, and 13 to 15 lanes would
@@ -116,6 +117,7 @@ module warp_scheduler #(
   logic                        launch_lane_ok;
   logic [LANES-1:0]            launch_lane_onehot;
   logic [LANES-1:0][2:0]       return_lane_open;
+  logic [LANES-1:0]            write_launch;
   logic                        staging_ready;
   logic                        pending_return;
   logic                        candidate_valid;
@@ -165,7 +167,10 @@ module warp_scheduler #(
     assign launch_lane_ok = launch_head_lane < 4'(LANES);
   end
 
-  // bank ports: read, then compaction, return and launch writes
+  // bank ports: read, then compaction, return and launch writes. The return
+  // register asks with its beat's lanes before the outstanding check, which
+  // is too late for the 256-bit select; a slot that fails the check loses its
+  // bank cycle and is not written.
   for (genvar b = 0; b < LANES; b++) begin : gen_port
     localparam logic [1:0] GROUP = 2'(b / 4);
     localparam int SLOT = b % 4;
@@ -180,11 +185,11 @@ module warp_scheduler #(
     assign compact_request = compact_valid & (compact_group == GROUP) & compact_moved[SLOT];
     assign return_request[0] = (buffer_group[0] == GROUP) & buffer_slots[0][SLOT];
     assign return_request[1] = (buffer_group[1] == GROUP) & buffer_slots[1][SLOT];
-    assign return_request[2] = return_valid & (return_group == GROUP) & return_slots[SLOT];
+    assign return_request[2] = return_valid & (return_group == GROUP) & return_lanes[SLOT];
 
     // the held group and the group behind it never share a bank
-    assign write_held[b] = held_request;
-    assign write_compact[b] = !read_grant & compact_request;
+    assign select_held[b] = held_request;
+    assign select_compact[b] = compact_request;
     assign idle = !held_request & !compact_request;
 
     // return grants without the read, which the return port applies late
@@ -192,8 +197,9 @@ module warp_scheduler #(
     assign return_open[1] = idle & !return_request[0] & return_request[1];
     assign return_open[2] = idle & !return_request[0] & !return_request[1] & return_request[2];
     assign return_lane_open[b] = return_open;
-    assign write_return[b] = {3{!read_grant}} & return_open;
-    assign write_launch[b] = !read_grant & idle & !(|return_request) & launch_request & launch_lane_onehot[b];
+    assign select_return[b] = return_open;
+    assign select_launch[b] = idle & !(|return_request) & launch_request & launch_lane_onehot[b];
+    assign write_launch[b] = !read_grant & select_launch[b];
   end
 
   for (genvar e = 0; e < 3; e++) begin : gen_granted
