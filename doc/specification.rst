@@ -226,6 +226,16 @@ write, launch write. The conditions are these.
 - A warp is complete, and may be read, only when every return slot and launch
   write of that warp has been stored in its bank.
 
+The grants for the four writes are computed without the read, and each bank's
+256-bit write-data select follows them directly. The read, which depends on
+the planner and the issue credits, gates only the bank's enable and address.
+A return beat is checked against its warp's outstanding lanes as it arrives at
+the pins, with that edge's own clears and issue transfers bypassed, so the
+return register holds only the slots that will be written. A launch packet
+asks for its bank before the resident check, which gates only the enable. A
+packet held for a resident warp therefore takes its bank in cycles when no
+other write wants it, which delays nothing.
+
 At 16 lanes a warp step needs 16 bank reads (one cycle of every bank), at most
 16 compaction writes and 16 return writes, which is 48 of the 64 bank cycles
 in the four cycles that its issue takes. The all-bank read blocks every write

@@ -51,6 +51,7 @@ module scampi_lsc #(
   logic         head_last;
   logic [255:0] head_data;
   logic         head_granted;
+  logic         launch_keep;
   logic         compact_enable;
   logic         hit_select;
 
@@ -59,10 +60,9 @@ module scampi_lsc #(
   logic               register_first;
   logic [5:0]         register_warp;
   logic [1:0]         register_group;
-  logic [3:0]         register_lanes;
   logic [3:0]         register_slots;
   logic [7:0]         register_phase;
-  logic [3:0]         outstanding_slots;
+  logic [3:0]         arrive_outstanding;
   logic [2:0][3:0]    return_granted;
   logic [1:0][5:0]    buffer_warp;
   logic [1:0][1:0]    buffer_group;
@@ -170,30 +170,29 @@ module scampi_lsc #(
   );
 
   return_port u_return (
-    .clk               (clk),
-    .scan_en           (scan_en),
-    .rst_sync_n        (rst_sync_n),
-    .ret_valid         (ret_valid),
-    .ret_ready         (ret_ready),
-    .ret_ray           (ret_ray),
-    .ret_warp          (ret_warp),
-    .ret_group         (ret_group),
-    .ret_lane_valid    (ret_lane_valid),
-    .ret_phase         (ret_phase),
-    .outstanding_slots (outstanding_slots),
-    .granted           (return_granted),
-    .bank_read         (read_grant),
-    .register_valid    (register_valid),
-    .register_first    (register_first),
-    .register_warp     (register_warp),
-    .register_group    (register_group),
-    .register_lanes    (register_lanes),
-    .register_slots    (register_slots),
-    .register_phase    (register_phase),
-    .buffer_warp       (buffer_warp),
-    .buffer_group      (buffer_group),
-    .buffer_slots      (buffer_slots),
-    .entry_ray         (entry_ray)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .rst_sync_n         (rst_sync_n),
+    .ret_valid          (ret_valid),
+    .ret_ready          (ret_ready),
+    .ret_ray            (ret_ray),
+    .ret_warp           (ret_warp),
+    .ret_group          (ret_group),
+    .ret_lane_valid     (ret_lane_valid),
+    .ret_phase          (ret_phase),
+    .arrive_outstanding (arrive_outstanding),
+    .granted            (return_granted),
+    .bank_read          (read_grant),
+    .register_valid     (register_valid),
+    .register_first     (register_first),
+    .register_warp      (register_warp),
+    .register_group     (register_group),
+    .register_slots     (register_slots),
+    .register_phase     (register_phase),
+    .buffer_warp        (buffer_warp),
+    .buffer_group       (buffer_group),
+    .buffer_slots       (buffer_slots),
+    .entry_ray          (entry_ray)
   );
 
   phase_table #(.LANES(LANES)) u_phase_table (
@@ -229,9 +228,10 @@ module scampi_lsc #(
     .return_first       (register_first),
     .return_warp        (register_warp),
     .return_group       (register_group),
-    .return_lanes       (register_lanes),
     .return_slots       (register_slots),
-    .return_outstanding (outstanding_slots),
+    .arrive_warp        (ret_warp),
+    .arrive_group       (ret_group),
+    .arrive_outstanding (arrive_outstanding),
     .buffer_warp        (buffer_warp),
     .buffer_group       (buffer_group),
     .buffer_slots       (buffer_slots),
@@ -241,6 +241,7 @@ module scampi_lsc #(
     .launch_head_lane   (head_lane),
     .launch_head_last   (head_last),
     .launch_granted     (head_granted),
+    .launch_keep        (launch_keep),
     .transfer_valid     (transfer_valid),
     .transfer_warp      (transfer_warp),
     .transfer_group     (transfer_group),
@@ -425,7 +426,7 @@ module scampi_lsc #(
       .select_held    (select_held[l]),
       .select_compact (select_compact[l]),
       .select_return  (select_return[l]),
-      .return_keep    (register_slots[SLOT]),
+      .launch_keep    (launch_keep),
       .select_launch  (select_launch[l]),
       .held_warp      (held_warp),
       .held_data      (held_ray[SLOT]),

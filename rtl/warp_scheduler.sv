@@ -5,14 +5,17 @@ module warp_scheduler #(
   input  logic                  scan_en,
   input  logic                  rst_sync_n,
 
+  // return port input, looked up as it arrives
+  input  logic [5:0]            arrive_warp,
+  input  logic [1:0]            arrive_group,
+  output logic [3:0]            arrive_outstanding,
+
   // return register and buffer
   input  logic                  return_valid,
   input  logic                  return_first,
   input  logic [5:0]            return_warp,
   input  logic [1:0]            return_group,
-  input  logic [3:0]            return_lanes,
   input  logic [3:0]            return_slots,
-  output logic [3:0]            return_outstanding,
   input  logic [1:0][5:0]       buffer_warp,
   input  logic [1:0][1:0]       buffer_group,
   input  logic [1:0][3:0]       buffer_slots,
@@ -24,6 +27,7 @@ module warp_scheduler #(
   input  logic [3:0]            launch_head_lane,
   input  logic                  launch_head_last,
   output logic                  launch_granted,
+  output logic                  launch_keep,
 
   // issue transfers and freed warps
   input  logic                  transfer_valid,
@@ -106,6 +110,8 @@ module warp_scheduler #(
   logic [WARPS-1:0]            fresh;
   logic [WARPS-1:0]            map_select;
   logic [15:0]                 return_row;
+  logic [15:0]                 arrive_row;
+  logic [15:0]                 arrive_next;
   logic [15:0]                 return_clear;
   logic                        return_process;
   logic [2:0]                  return_queued;
@@ -136,10 +142,17 @@ module warp_scheduler #(
 
   // return register against the outstanding lanes
   assign return_row = 16'(outstanding[return_warp]);
-  assign return_outstanding = return_row[4*return_group+:4];
   assign return_process = return_valid & return_first;
   assign return_clear = 16'(return_slots) << (4 * return_group);
   assign clear_mask = LANES'(return_clear);
+
+  // An arriving beat is checked against the outstanding lanes as they will be
+  // after this edge, so the register holds its qualified slots and the bank
+  // enables need no lookup. This bypasses the same edge's clear and transfer.
+  assign arrive_row = 16'(outstanding[arrive_warp]);
+  assign arrive_next = (arrive_row & ~({16{return_process & (return_warp == arrive_warp)}} & return_clear))
+                     | ({16{transfer_valid & (transfer_warp == arrive_warp)}} & 16'(transfer_mask));
+  assign arrive_outstanding = arrive_next[4*arrive_group+:4];
 
   // A warp is still issuing while any of its beats waits in the crossbar,
   // the issue port or the transfer record, and until then its outstanding
@@ -167,10 +180,7 @@ module warp_scheduler #(
     assign launch_lane_ok = launch_head_lane < 4'(LANES);
   end
 
-  // bank ports: read, then compaction, return and launch writes. The return
-  // register asks with its beat's lanes before the outstanding check, which
-  // is too late for the 256-bit select; a slot that fails the check loses its
-  // bank cycle and is not written.
+  // bank ports: read, then compaction, return and launch writes
   for (genvar b = 0; b < LANES; b++) begin : gen_port
     localparam logic [1:0] GROUP = 2'(b / 4);
     localparam int SLOT = b % 4;
@@ -185,7 +195,7 @@ module warp_scheduler #(
     assign compact_request = compact_valid & (compact_group == GROUP) & compact_moved[SLOT];
     assign return_request[0] = (buffer_group[0] == GROUP) & buffer_slots[0][SLOT];
     assign return_request[1] = (buffer_group[1] == GROUP) & buffer_slots[1][SLOT];
-    assign return_request[2] = return_valid & (return_group == GROUP) & return_lanes[SLOT];
+    assign return_request[2] = return_valid & (return_group == GROUP) & return_slots[SLOT];
 
     // the held group and the group behind it never share a bank
     assign select_held[b] = held_request;
@@ -198,7 +208,7 @@ module warp_scheduler #(
     assign return_open[2] = idle & !return_request[0] & !return_request[1] & return_request[2];
     assign return_lane_open[b] = return_open;
     assign select_return[b] = return_open;
-    assign select_launch[b] = idle & !(|return_request) & launch_request & launch_lane_onehot[b];
+    assign select_launch[b] = idle & !(|return_request) & launch_head_valid & launch_lane_onehot[b];
     assign write_launch[b] = !read_grant & select_launch[b];
   end
 
@@ -214,6 +224,10 @@ module warp_scheduler #(
     end
   end
 
+  // A packet for a resident warp also takes its bank while it waits, because
+  // the slot lookup is too late for the data select. Launch writes come last,
+  // so that bank had no other request in that cycle.
+  assign launch_keep = !resident[launch_head_warp];
   assign launch_granted = launch_request & (!launch_lane_ok | (|write_launch));
 
   // a group that meets the read waits one cycle in the compaction write buffer
