@@ -110,8 +110,10 @@ module warp_scheduler #(
   logic [WARPS-1:0]            fresh;
   logic [WARPS-1:0]            map_select;
   logic [15:0]                 return_row;
-  logic [15:0]                 arrive_row;
-  logic [15:0]                 arrive_next;
+  logic [WARPS-1:0][3:0]       arrive_slice;
+  logic [3:0]                  arrive_open;
+  logic [3:0]                  arrive_clear;
+  logic [3:0]                  arrive_set;
   logic [15:0]                 return_clear;
   logic                        return_process;
   logic [2:0]                  return_queued;
@@ -148,11 +150,20 @@ module warp_scheduler #(
 
   // An arriving beat is checked against the outstanding lanes as they will be
   // after this edge, so the register holds its qualified slots and the bank
-  // enables need no lookup. This bypasses the same edge's clear and transfer.
-  assign arrive_row = 16'(outstanding[arrive_warp]);
-  assign arrive_next = (arrive_row & ~({16{return_process & (return_warp == arrive_warp)}} & return_clear))
-                     | ({16{transfer_valid & (transfer_warp == arrive_warp)}} & 16'(transfer_mask));
-  assign arrive_outstanding = arrive_next[4*arrive_group+:4];
+  // enables need no lookup. The group is selected ahead of the warp to cut the
+  // load on ret_warp, and the same edge's clear and transfer are bypassed.
+  for (genvar w = 0; w < WARPS; w++) begin : gen_arrive
+    logic [15:0] row;
+    assign row = 16'(outstanding[w]);
+    assign arrive_slice[w] = row[4*arrive_group+:4];
+  end
+
+  assign arrive_open = arrive_slice[arrive_warp];
+  assign arrive_clear = (return_process & (return_warp == arrive_warp) & (return_group == arrive_group))
+                      ? return_slots : 4'd0;
+  assign arrive_set = (transfer_valid & (transfer_warp == arrive_warp) & (transfer_group == arrive_group))
+                    ? transfer_lanes : 4'd0;
+  assign arrive_outstanding = (arrive_open & ~arrive_clear) | arrive_set;
 
   // A warp is still issuing while any of its beats waits in the crossbar,
   // the issue port or the transfer record, and until then its outstanding
