@@ -110,7 +110,11 @@ module warp_scheduler #(
   logic [WARPS-1:0]            fresh;
   logic [WARPS-1:0]            map_select;
   logic [15:0]                 return_row;
-  logic [WARPS-1:0][3:0]       arrive_slice;
+  logic [7:0]                  arrive_high;
+  logic [7:0]                  arrive_low;
+  logic [3:0]                  arrive_quarter;
+  logic [4*WARPS-1:0]          arrive_term;
+  logic [3:0][4*WARPS-1:0]     arrive_bits;
   logic [3:0]                  arrive_open;
   logic [3:0]                  arrive_clear;
   logic [3:0]                  arrive_set;
@@ -150,15 +154,35 @@ module warp_scheduler #(
 
   // An arriving beat is checked against the outstanding lanes as they will be
   // after this edge, so the register holds its qualified slots and the bank
-  // enables need no lookup. The group is selected ahead of the warp to cut the
-  // load on ret_warp, and the same edge's clear and transfer are bypassed.
+  // enables need no lookup. The lookup follows the return pins' 400 ps budget,
+  // so warp and group are predecoded and select through a balanced AND-OR,
+  // which keeps every pin's load near 64 instead of the 1,024 of a mux tree.
+  for (genvar i = 0; i < 8; i++) begin : gen_arrive_decode
+    assign arrive_high[i] = arrive_warp[5:3] == 3'(i);
+    assign arrive_low[i] = arrive_warp[2:0] == 3'(i);
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : gen_arrive_quarter
+    assign arrive_quarter[g] = arrive_group == 2'(g);
+  end
+
   for (genvar w = 0; w < WARPS; w++) begin : gen_arrive
     logic [15:0] row;
     assign row = 16'(outstanding[w]);
-    assign arrive_slice[w] = row[4*arrive_group+:4];
+
+    for (genvar g = 0; g < 4; g++) begin : gen_group
+      assign arrive_term[4*w+g] = arrive_high[w/8] & arrive_low[w%8] & arrive_quarter[g];
+
+      for (genvar k = 0; k < 4; k++) begin : gen_slot
+        assign arrive_bits[k][4*w+g] = arrive_term[4*w+g] & row[4*g+k];
+      end
+    end
   end
 
-  assign arrive_open = arrive_slice[arrive_warp];
+  for (genvar k = 0; k < 4; k++) begin : gen_arrive_open
+    assign arrive_open[k] = |arrive_bits[k];
+  end
+
   assign arrive_clear = (return_process & (return_warp == arrive_warp) & (return_group == arrive_group))
                       ? return_slots : 4'd0;
   assign arrive_set = (transfer_valid & (transfer_warp == arrive_warp) & (transfer_group == arrive_group))
