@@ -80,6 +80,7 @@ module scampi_lsc_tb;
 
   pending_return_t return_pool[$];
   bit              return_offered;
+  bit              return_junk;
   beat_t           return_current;
 
   // consumers
@@ -105,6 +106,7 @@ module scampi_lsc_tb;
   int return_gap_pct;
   int split_pct;
   int junk_pct;
+  int junk_aim_pct;
   int done_pct;
   int leaf_pct;
   int low_done;
@@ -129,6 +131,7 @@ module scampi_lsc_tb;
   int     launches_accepted;
   int     configs_accepted;
   int     junk_sent;
+  int     junk_aims[LANES];
   int     window_rays;
   bit     window_open;
 
@@ -287,27 +290,70 @@ module scampi_lsc_tb;
     end
   endfunction
 
-  // a beat that no outstanding lane can take. It is offered only while ret_ready is
-  // already high, so it is accepted on the next edge before any of its lanes can be issued.
+  // lanes that a junk beat for warp w may carry
+  // A junk beat is offered only while ret_ready is already high and is accepted on the next
+  // edge. Only the beat now on the issue port can make lanes outstanding by then, so its warp is skipped.
+  function automatic bit [15:0] junk_spare(int w);
+    case (model.state[w])
+      FREE: return 16'hffff;
+      RESIDENT: begin
+        if (issue_valid && int'(issue_warp) == w) return '0;
+        return ~model.outstanding[w];
+      end
+      default: return '0;
+    endcase
+  endfunction
+
+  // lanes whose stored state is read again
+  function automatic bit [15:0] junk_target(int w);
+    if (model.state[w] != RESIDENT) return '0;
+    if (model.issuing[w]) return ~model.outstanding[w];
+    if (model.outstanding[w] != 0) return model.live[w] & ~model.outstanding[w];
+    if (model.records[w].size() != 0) return model.step_live[w];
+    return '0;
+  endfunction
+
+  // a beat that no outstanding lane can take, mostly aimed at a lane that holds live state
   function automatic bit make_junk();
-    int w = $urandom_range(WARPS - 1);
+    bit [15:0] reach[WARPS];
+    bit [15:0] reachable = '0;
+    int start = $urandom_range(WARPS - 1);
+    int first = $urandom_range(LANES - 1);
+    int lane = -1;
+    int w = -1;
     bit [15:0] spare;
     int g;
     bit [3:0] slots;
-    case (model.state[w])
-      FREE: spare = 16'hffff;
-      RESIDENT: begin
-        if (model.issuing[w]) return 0;
-        if (model.outstanding[w] == 0 && model.live[w] != 0) return 0;
-        spare = model.outstanding[w] == 0 ? 16'hffff : ~model.outstanding[w];
+
+    for (int v = 0; v < WARPS; v++) begin
+      reach[v] = junk_target(v) & junk_spare(v);
+      reachable |= reach[v];
+    end
+
+    // least aimed lane first, so that every group and slot is reached
+    if (reachable != 0 && chance(junk_aim_pct)) begin
+      for (int i = 0; i < LANES; i++) begin
+        int l = (first + i) % LANES;
+        if (reachable[l] && (lane < 0 || junk_aims[l] < junk_aims[lane])) lane = l;
       end
-      default: return 0;
-    endcase
-    if (spare == 0) return 0;
-    do g = $urandom_range(GROUPS - 1);
-    while (spare[4*g +: 4] == 0);
-    do slots = 4'($urandom) & spare[4*g +: 4];
-    while (slots == 0);
+      for (int i = 0; i < WARPS && w < 0; i++)
+        if (reach[(start + i) % WARPS][lane]) w = (start + i) % WARPS;
+    end
+
+    if (w >= 0) begin
+      spare = junk_spare(w);
+      g = lane / 4;
+      slots = 4'(1 << (lane % 4)) | (4'($urandom) & spare[4*g +: 4]);
+      junk_aims[lane]++;
+    end else begin
+      w = start;
+      spare = junk_spare(w);
+      if (spare == 0) return 0;
+      do g = $urandom_range(GROUPS - 1);
+      while (spare[4*g +: 4] == 0);
+      do slots = 4'($urandom) & spare[4*g +: 4];
+      while (slots == 0);
+    end
 
     return_current.warp = 6'(w);
     return_current.group = 2'(g);
@@ -315,6 +361,7 @@ module scampi_lsc_tb;
     return_current.phase = 8'($urandom);
     for (int k = 0; k < 4; k++) return_current.ray[256*k +: 256] = random_state();
     return_offered = 1;
+    return_junk = 1;
     junk_sent++;
     return 1;
   endfunction
@@ -332,6 +379,7 @@ module scampi_lsc_tb;
     return_current = return_pool[pick].beat;
     return_pool.delete(pick);
     return_offered = 1;
+    return_junk = 0;
     return 1;
   endfunction
 
@@ -434,6 +482,7 @@ module scampi_lsc_tb;
     bit retire_fire;
     bit ret_fire;
     bit launch_fire;
+    int discarded;
     string message;
 
     edge_count++;
@@ -522,7 +571,12 @@ module scampi_lsc_tb;
       b.lane_valid = ret_lane_valid;
       b.phase = ret_phase;
       b.ray = ret_ray;
+      discarded = model.discarded_slots;
       model.accept_return(b, edge_count);
+      discarded = model.discarded_slots - discarded;
+      if (discarded != (return_junk ? $countones(ret_lane_valid) : 0))
+        fail($sformatf("%0d of %0d slots discarded from the %s return beat of warp %0d group %0d",
+                       discarded, $countones(ret_lane_valid), return_junk ? "junk" : "expected", ret_warp, ret_group));
       return_offered = 0;
       returns_accepted++;
     end
@@ -580,6 +634,7 @@ module scampi_lsc_tb;
     if (offer) begin
       return_current = stale_beat();
       return_offered = 1;
+      return_junk = 1;
       if (launch_queue.size() == 0) enqueue_warp($urandom_range(WARPS - 1), pick_lanes());
       launch_offer = 1;
     end
@@ -620,6 +675,8 @@ module scampi_lsc_tb;
   endtask
 
   task automatic finish_run();
+    int aimed;
+    int fewest;
     auto_launch = 0;
     config_pct = 0;
     early_pct = 0;
@@ -632,9 +689,11 @@ module scampi_lsc_tb;
     if (ledger.size() != 0) fail($sformatf("%0d launched rays never retired", ledger.size()));
     if (launches_accepted == 0 || beats_issued == 0 || records_retired == 0)
       fail("run transferred nothing to check");
-    $display("test %s seed %0d: %0d cycles, %0d rays launched, %0d beats issued, %0d returns, %0d records, %0d configs, %0d junk returns, %0d slots discarded, %0d resets, longest wait %0d steps",
+    aimed = junk_aims.sum();
+    fewest = junk_aims.min()[0];
+    $display("test %s seed %0d: %0d cycles, %0d rays launched, %0d beats issued, %0d returns, %0d records, %0d configs, %0d junk returns (%0d aimed, at least %0d per lane), %0d slots discarded, %0d resets, longest wait %0d steps",
              test_name, seed, edge_count, launches_accepted, beats_issued, returns_accepted, records_retired,
-             configs_accepted, junk_sent, model.discarded_slots, resets, model.wait_max);
+             configs_accepted, junk_sent, aimed, fewest, model.discarded_slots, resets, model.wait_max);
     if (!failed) $display("BENCH PASS");
     $finish;
   endtask
@@ -655,6 +714,7 @@ module scampi_lsc_tb;
     return_gap_pct     = 10;
     split_pct          = 50;
     junk_pct           = 3;
+    junk_aim_pct       = 75;
     done_pct           = 20;
     leaf_pct           = 40;
     issue_stall_pct    = 5;
@@ -676,6 +736,7 @@ module scampi_lsc_tb;
     return_gap_pct     = 0;
     split_pct          = 0;
     junk_pct           = 0;
+    junk_aim_pct       = 0;
     done_pct           = 0;
     leaf_pct           = 50;
     issue_stall_pct    = 0;
@@ -904,6 +965,7 @@ module scampi_lsc_tb;
     next_id = 1;
     return_pool.delete();
     return_offered = 0;
+    return_junk = 0;
     return_current = '0;
     issue_hold = 0;
     retire_hold = 0;
@@ -923,6 +985,7 @@ module scampi_lsc_tb;
     launches_accepted = 0;
     configs_accepted = 0;
     junk_sent = 0;
+    junk_aims = '{default: 0};
     window_rays = 0;
     window_open = 0;
     mixed_traffic();
