@@ -229,12 +229,14 @@ write, launch write. The conditions are these.
 The grants for the four writes are computed without the read, and each bank's
 256-bit write-data select follows them directly. The read, which depends on
 the planner and the issue credits, gates only the bank's enable and address.
-A return beat is checked against its warp's outstanding lanes as it arrives at
-the pins, with that edge's own clears and issue transfers bypassed, so the
-return register holds only the slots that will be written. A launch packet
-asks for its bank before the resident check, which gates only the enable. A
-packet held for a resident warp therefore takes its bank in cycles when no
-other write wants it, which delays nothing.
+The return register asks for its banks with the beat's raw lane bits. Its
+warp's outstanding lanes are looked up in the same cycle, from a decoded copy
+of the warp and group captured with the beat, and gate only the enables. A
+slot that fails the lookup keeps its bank for that cycle but is not written,
+which can delay a launch write by one cycle. A launch packet likewise asks for
+its bank before the resident check, which gates only the enable. A packet held
+for a resident warp therefore takes its bank only in cycles when no other
+write wants it.
 
 At 16 lanes a warp step needs 16 bank reads (one cycle of every bank), at most
 16 compaction writes and 16 return writes, which is 48 of the 64 bank cycles

@@ -5,6 +5,7 @@ module ray_bank (
   input  logic         select_held,
   input  logic         select_compact,
   input  logic [2:0]   select_return,
+  input  logic         return_keep,
   input  logic         select_launch,
   input  logic         launch_keep,
   input  logic [5:0]   held_warp,
@@ -25,7 +26,8 @@ module ray_bank (
   // The read outranks every write and is known late, so it gates only the
   // enable and the address, and the 256-bit select ignores it.
   assign write = !read
-               & (select_held | select_compact | (|select_return) | (select_launch & launch_keep));
+               & (select_held | select_compact | select_return[0] | select_return[1]
+                  | (select_return[2] & return_keep) | (select_launch & launch_keep));
 
   assign address = read ? read_warp : (({6{select_held}} & held_warp)
                                      | ({6{select_compact}} & compact_warp)

@@ -11,13 +11,17 @@ module return_port (
   input  logic [3:0]         ret_lane_valid,
   input  logic [7:0]         ret_phase,
 
-  input  logic [3:0]         arrive_outstanding,
+  input  logic [3:0]         outstanding_slots,
   input  logic [2:0][3:0]    granted,
   input  logic               bank_read,
   output logic               register_valid,
   output logic               register_first,
   output logic [5:0]         register_warp,
+  output logic [7:0]         register_warp_high,
+  output logic [7:0]         register_warp_low,
+  output logic [3:0]         register_quarter,
   output logic [1:0]         register_group,
+  output logic [3:0]         register_lanes,
   output logic [3:0]         register_slots,
   output logic [7:0]         register_phase,
   output logic [1:0][5:0]    buffer_warp,
@@ -28,6 +32,7 @@ module return_port (
 
   logic            reset_n;
   logic            accept;
+  logic [3:0]      register_mask;
   logic [3:0]      register_left;
   logic [1:0][3:0] buffer_left;
   logic [1:0]      buffer_busy;
@@ -45,6 +50,8 @@ module return_port (
 
   // slots still to be written, none while the banks are read
   assign accept = ret_valid & ret_ready;
+  assign register_lanes = register_mask;
+  assign register_slots = register_first ? (register_mask & outstanding_slots) : register_mask;
   assign register_left = bank_read ? register_slots : (register_slots & ~granted[2]);
   assign buffer_busy[0] = |buffer_slots[0];
   assign buffer_busy[1] = |buffer_slots[1];
@@ -84,10 +91,10 @@ module return_port (
   always_ff @(posedge clk) begin
     if (accept) begin
       register_first <= 1'b1;
-      register_slots <= ret_lane_valid & arrive_outstanding;
+      register_mask <= ret_lane_valid;
     end else if (hold) begin
       register_first <= 1'b0;
-      register_slots <= register_left;
+      register_mask <= register_left;
     end
   end
 
@@ -98,8 +105,13 @@ module return_port (
     .gated_clk (register_clk)
   );
 
+  // The warp and group are also kept decoded, for the outstanding lookup that
+  // gates the bank enables in the next cycle.
   always_ff @(posedge register_clk) begin
     register_warp <= ret_warp;
+    register_warp_high <= 8'd1 << ret_warp[5:3];
+    register_warp_low <= 8'd1 << ret_warp[2:0];
+    register_quarter <= 4'd1 << ret_group;
     register_group <= ret_group;
     register_phase <= ret_phase;
     register_ray <= ret_ray;

@@ -62,7 +62,11 @@ module scampi_lsc #(
   logic [1:0]         register_group;
   logic [3:0]         register_slots;
   logic [7:0]         register_phase;
-  logic [3:0]         arrive_outstanding;
+  logic [3:0]         outstanding_slots;
+  logic [7:0]         register_warp_high;
+  logic [7:0]         register_warp_low;
+  logic [3:0]         register_quarter;
+  logic [3:0]         register_lanes;
   logic [2:0][3:0]    return_granted;
   logic [1:0][5:0]    buffer_warp;
   logic [1:0][1:0]    buffer_group;
@@ -180,13 +184,17 @@ module scampi_lsc #(
     .ret_group          (ret_group),
     .ret_lane_valid     (ret_lane_valid),
     .ret_phase          (ret_phase),
-    .arrive_outstanding (arrive_outstanding),
+    .outstanding_slots  (outstanding_slots),
     .granted            (return_granted),
     .bank_read          (read_grant),
     .register_valid     (register_valid),
     .register_first     (register_first),
     .register_warp      (register_warp),
+    .register_warp_high (register_warp_high),
+    .register_warp_low  (register_warp_low),
+    .register_quarter   (register_quarter),
     .register_group     (register_group),
+    .register_lanes     (register_lanes),
     .register_slots     (register_slots),
     .register_phase     (register_phase),
     .buffer_warp        (buffer_warp),
@@ -227,11 +235,13 @@ module scampi_lsc #(
     .return_valid       (register_valid),
     .return_first       (register_first),
     .return_warp        (register_warp),
+    .return_warp_high   (register_warp_high),
+    .return_warp_low    (register_warp_low),
+    .return_quarter     (register_quarter),
     .return_group       (register_group),
+    .return_lanes       (register_lanes),
     .return_slots       (register_slots),
-    .arrive_warp        (ret_warp),
-    .arrive_group       (ret_group),
-    .arrive_outstanding (arrive_outstanding),
+    .return_outstanding (outstanding_slots),
     .buffer_warp        (buffer_warp),
     .buffer_group       (buffer_group),
     .buffer_slots       (buffer_slots),
@@ -426,6 +436,7 @@ module scampi_lsc #(
       .select_held    (select_held[l]),
       .select_compact (select_compact[l]),
       .select_return  (select_return[l]),
+      .return_keep    (register_slots[SLOT]),
       .launch_keep    (launch_keep),
       .select_launch  (select_launch[l]),
       .held_warp      (held_warp),

@@ -5,17 +5,17 @@ module warp_scheduler #(
   input  logic                  scan_en,
   input  logic                  rst_sync_n,
 
-  // return port input, looked up as it arrives
-  input  logic [5:0]            arrive_warp,
-  input  logic [1:0]            arrive_group,
-  output logic [3:0]            arrive_outstanding,
-
   // return register and buffer
   input  logic                  return_valid,
   input  logic                  return_first,
   input  logic [5:0]            return_warp,
+  input  logic [7:0]            return_warp_high,
+  input  logic [7:0]            return_warp_low,
+  input  logic [3:0]            return_quarter,
   input  logic [1:0]            return_group,
+  input  logic [3:0]            return_lanes,
   input  logic [3:0]            return_slots,
+  output logic [3:0]            return_outstanding,
   input  logic [1:0][5:0]       buffer_warp,
   input  logic [1:0][1:0]       buffer_group,
   input  logic [1:0][3:0]       buffer_slots,
@@ -110,14 +110,8 @@ module warp_scheduler #(
   logic [WARPS-1:0]            fresh;
   logic [WARPS-1:0]            map_select;
   logic [15:0]                 return_row;
-  logic [7:0]                  arrive_high;
-  logic [7:0]                  arrive_low;
-  logic [3:0]                  arrive_quarter;
-  logic [4*WARPS-1:0]          arrive_term;
-  logic [3:0][4*WARPS-1:0]     arrive_bits;
-  logic [3:0]                  arrive_open;
-  logic [3:0]                  arrive_clear;
-  logic [3:0]                  arrive_set;
+  logic [15:0][WARPS-1:0]      return_bits;
+  logic [3:0][3:0]             return_quarter_bits;
   logic [15:0]                 return_clear;
   logic                        return_process;
   logic [2:0]                  return_queued;
@@ -146,48 +140,34 @@ module warp_scheduler #(
     reset_n <= rst_sync_n;
   end
 
-  // return register against the outstanding lanes
-  assign return_row = 16'(outstanding[return_warp]);
-  assign return_process = return_valid & return_first;
-  assign return_clear = 16'(return_slots) << (4 * return_group);
-  assign clear_mask = LANES'(return_clear);
-
-  // An arriving beat is checked against the outstanding lanes as they will be
-  // after this edge, so the register holds its qualified slots and the bank
-  // enables need no lookup. The lookup follows the return pins' 400 ps budget,
-  // so warp and group are predecoded and select through a balanced AND-OR,
-  // which keeps every pin's load near 64 instead of the 1,024 of a mux tree.
-  for (genvar i = 0; i < 8; i++) begin : gen_arrive_decode
-    assign arrive_high[i] = arrive_warp[5:3] == 3'(i);
-    assign arrive_low[i] = arrive_warp[2:0] == 3'(i);
-  end
-
-  for (genvar g = 0; g < 4; g++) begin : gen_arrive_quarter
-    assign arrive_quarter[g] = arrive_group == 2'(g);
-  end
-
-  for (genvar w = 0; w < WARPS; w++) begin : gen_arrive
+  // return register against the outstanding lanes, selected by the decoded
+  // warp through a balanced AND-OR
+  for (genvar w = 0; w < WARPS; w++) begin : gen_return_row
     logic [15:0] row;
+    logic        hit;
     assign row = 16'(outstanding[w]);
+    assign hit = return_warp_high[w/8] & return_warp_low[w%8];
 
-    for (genvar g = 0; g < 4; g++) begin : gen_group
-      assign arrive_term[4*w+g] = arrive_high[w/8] & arrive_low[w%8] & arrive_quarter[g];
-
-      for (genvar k = 0; k < 4; k++) begin : gen_slot
-        assign arrive_bits[k][4*w+g] = arrive_term[4*w+g] & row[4*g+k];
-      end
+    for (genvar l = 0; l < 16; l++) begin : gen_lane
+      assign return_bits[l][w] = hit & row[l];
     end
   end
 
-  for (genvar k = 0; k < 4; k++) begin : gen_arrive_open
-    assign arrive_open[k] = |arrive_bits[k];
+  for (genvar l = 0; l < 16; l++) begin : gen_return_lane
+    assign return_row[l] = |return_bits[l];
   end
 
-  assign arrive_clear = (return_process & (return_warp == arrive_warp) & (return_group == arrive_group))
-                      ? return_slots : 4'd0;
-  assign arrive_set = (transfer_valid & (transfer_warp == arrive_warp) & (transfer_group == arrive_group))
-                    ? transfer_lanes : 4'd0;
-  assign arrive_outstanding = (arrive_open & ~arrive_clear) | arrive_set;
+  for (genvar k = 0; k < 4; k++) begin : gen_return_slot
+    for (genvar g = 0; g < 4; g++) begin : gen_group
+      assign return_quarter_bits[k][g] = return_quarter[g] & return_row[4*g+k];
+    end
+
+    assign return_outstanding[k] = |return_quarter_bits[k];
+  end
+
+  assign return_process = return_valid & return_first;
+  assign return_clear = 16'(return_slots) << (4 * return_group);
+  assign clear_mask = LANES'(return_clear);
 
   // A warp is still issuing while any of its beats waits in the crossbar,
   // the issue port or the transfer record, and until then its outstanding
@@ -215,7 +195,10 @@ module warp_scheduler #(
     assign launch_lane_ok = launch_head_lane < 4'(LANES);
   end
 
-  // bank ports: read, then compaction, return and launch writes
+  // bank ports: read, then compaction, return and launch writes. The return
+  // register asks with its beat's raw lanes, because the outstanding lookup is
+  // too late for the 256-bit select, and a slot that fails it loses its bank
+  // cycle without a write.
   for (genvar b = 0; b < LANES; b++) begin : gen_port
     localparam logic [1:0] GROUP = 2'(b / 4);
     localparam int SLOT = b % 4;
@@ -230,7 +213,7 @@ module warp_scheduler #(
     assign compact_request = compact_valid & (compact_group == GROUP) & compact_moved[SLOT];
     assign return_request[0] = (buffer_group[0] == GROUP) & buffer_slots[0][SLOT];
     assign return_request[1] = (buffer_group[1] == GROUP) & buffer_slots[1][SLOT];
-    assign return_request[2] = return_valid & (return_group == GROUP) & return_slots[SLOT];
+    assign return_request[2] = return_valid & (return_group == GROUP) & return_lanes[SLOT];
 
     // the held group and the group behind it never share a bank
     assign select_held[b] = held_request;
