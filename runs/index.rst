@@ -50,7 +50,6 @@ views, so every figure here is an estimate.
      - not run
      - not run
      - not recorded
-
    * - :doc:`placement-5`
      - detailed placement
      - -139.7
@@ -59,6 +58,46 @@ views, so every figure here is an estimate.
      - not run
      - not run
      - 15,031
+   * - :doc:`placement-6`
+     - detailed placement
+     - -45.9
+     - -12.6
+     - +17.8
+     - not run
+     - not run
+     - 15,359
+   * - :doc:`placement-7`
+     - detailed placement
+     - -152.8
+     - -4.4
+     - +19.6
+     - not run
+     - not run
+     - 15,208
+   * - :doc:`placement-8`
+     - detailed placement
+     - -178.9
+     - -0.7
+     - +20.0
+     - not run
+     - not run
+     - 15,261
+   * - :doc:`placement-9`
+     - repair, stopped
+     - -148.3
+     - -5.2
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`placement-10`
+     - detailed placement
+     - -41.5
+     - -10.8
+     - +19.6
+     - not run
+     - not run
+     - 14,711
 
 Hold is the ideal-clock figure before any hold repair. Overflow and DRC need
 global and detailed routing, which no run has reached yet.
