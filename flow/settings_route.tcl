@@ -1,0 +1,32 @@
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set memory_clock_pins {clk rclk wclk}
+# memory taps: search radius in microns, and the delay in ps left for their own buffer
+set memory_clock_reach 60
+set memory_clock_step 30
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+
+# timing repair after the tree
+set hold_margin 10
+set cts_setup_margin 0
+# the worst path only, and a bounded effort: the bank-write miss waits for the RTL station
+set cts_repair_tns 0
+set cts_setup_iterations 150
+
+# global routing
+set routing_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set congestion_iterations 15
+set antenna_iterations 5
+
+# detailed routing
+# later passes are bounded, because the first pass leaves tens of thousands of
+# markers and each further pass costs several minutes on this block
+set droute_end_iteration 10
+
+# finishing
+# both flavours: a gap beside SLVT cells takes SLVT fill only (DPL-0050 otherwise)
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
