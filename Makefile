@@ -8,6 +8,7 @@ OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 STAMP := scripts/stamp.sh
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 PLACE_INPUTS := flow/settings_place.tcl $(wildcard constraints/*.sdc)
+ROUTE_INPUTS := flow/corners.tcl flow/settings_route.tcl $(PLACE_INPUTS)
 
 # synthesis through ORFS; DFFHQx4 has no scan twin, and the platform's list bars the clock gates
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
@@ -16,6 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 ORFS_NETLIST := $(BUILD)/orfs/results/asap7/scampi_lsc/base/1_2_yosys.v
 
 .PHONY: all synth floorplan place report outline check-floorplan check-floorplan-cases early clean
+.PHONY: cts route final gds clock-report
 
 all: place check-floorplan
 
@@ -43,6 +45,11 @@ $(eval $(call stage,global_place,stage-taps,3_1_global_place.odb,$(PLACE_INPUTS)
 $(eval $(call stage,scan_stitch,stage-global_place,3_2_scan_stitch.odb,$(PLACE_INPUTS)))
 $(eval $(call stage,repair,stage-scan_stitch,3_3_repair.odb,$(PLACE_INPUTS)))
 $(eval $(call stage,detail_place,stage-repair,3_place.odb,$(PLACE_INPUTS)))
+$(eval $(call stage,cts,stage-detail_place,4_1_cts.odb,$(ROUTE_INPUTS)))
+$(eval $(call stage,cts_repair,stage-cts,4_cts.odb,$(ROUTE_INPUTS)))
+$(eval $(call stage,global_route,stage-cts_repair,5_1_grt.odb,$(ROUTE_INPUTS)))
+$(eval $(call stage,detail_route,stage-global_route,5_route.odb,$(ROUTE_INPUTS)))
+$(eval $(call stage,finish,stage-detail_route,6_final.odb,$(ROUTE_INPUTS)))
 
 floorplan: stage-taps
 
@@ -53,6 +60,44 @@ report: stage-detail_place
 	  $(FLOW_COMMON) $(PLACE_INPUTS) flow/report.tcl $(BUILD)/stamps/detail_place -- \
 	  env BUILD_DIR=$(BUILD) $(OPENROAD) flow/report.tcl
 	@grep -A 5 '^summary' $(BUILD)/reports/3_place.rpt
+
+# bus lengths and wing track use, from detailed routing or else from the global-route guides
+ROUTED_ODB ?= $(BUILD)/5_route.odb
+
+.PHONY: bus-plan bus-plan-cases
+bus-plan:
+	env ROUTED_ODB=$(ROUTED_ODB) BUILD_DIR=$(BUILD) $(OPENROAD) scripts/bus_plan.tcl
+
+# each case must stop the bus plan with its own message
+bus-plan-cases: place
+	tests/cases/bus_plan/run.sh $(BUILD)
+
+cts: stage-cts_repair
+
+route: stage-detail_route
+
+final: stage-finish
+
+# the kit ships no GDS for the memories, so they stay empty cells of the stream
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/fakeram7_64x256.lef \
+  $(ASAP7)/lef/fakeram7_128x64.lef $(ASAP7)/lef/fakeregfile_64x64.lef
+CELL_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: final
+	@$(STAMP) $(BUILD)/stamps/gds $(BUILD)/6_final.gds $(BUILD)/logs/6_final_gds.log \
+	  $(BUILD)/stamps/finish $(BUILD)/6_final.def -- \
+	  sh -c "$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	    --output $(BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD) && \
+	    env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=scampi_lsc -rd in_def=$(BUILD)/6_final.def \
+	    -rd in_files='$(CELL_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$(BUILD)/6_final.gds \
+	    -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py"
+
+# insertion delay and skew of the tree at both corners
+clock-report: cts
+	env CLOCK_ODB=$(BUILD)/4_cts.odb CORNER=slow $(OPENROAD) scripts/clock_report.tcl
+	env CLOCK_ODB=$(BUILD)/4_cts.odb CORNER=fast $(OPENROAD) scripts/clock_report.tcl
 
 # die for the target utilization, to be copied into flow/settings.tcl when the netlist moves
 outline: floorplan
@@ -69,19 +114,37 @@ check-floorplan-cases: place
 early: place
 	signoff run signoff/scampi_lsc.toml --early $(BUILD)/3_place.odb --out build/signoff/early
 
-# lock, design, bench and mutants on the sources alone
+# lock, design, bench, coverage and mutants on the sources alone
 function:
-	signoff run signoff/scampi_lsc.toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+	signoff run signoff/scampi_lsc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 # no control output unknown after reset, and the broken top must fail
 x-check:
 	scripts/x_after_reset.sh
 	scripts/x_after_reset.sh --broken
 
+# every scan chain flushed at gate level, and a crossed chain must fail
+SCAN_DB ?= $(BUILD)/6_final.odb
+
+.PHONY: scan-shift scan-shift-cases
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_DB)
+
+scan-shift-cases:
+	scripts/scan_shift.sh $(SCAN_DB) --broken
+
 picture: place
 	openroad -python scripts/layout_picture.py $(BUILD)/3_place.odb $(BUILD)/reports/3_place.png
 
+# chains are flushed on the placed database, where they are stitched
 ci: function x-check check-floorplan check-floorplan-cases early
+	$(MAKE) scan-shift scan-shift-cases SCAN_DB=$(BUILD)/3_place.odb
+
+# everything from a clean checkout to GDS, then the whole sign-off and the project's own checks
+.PHONY: signoff
+signoff: gds check-floorplan x-check clock-report
+	$(MAKE) scan-shift scan-shift-cases bus-plan
+	signoff run signoff/scampi_lsc.toml --out build/signoff/scampi_lsc -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD)

@@ -88,7 +88,10 @@ slots were replaced by one shared one-group buffer, the retire queue was cut
 to one crossbar beat and the crossbar keeps a 5-bit position per staged lane
 instead of queued one-hot selects. The second synthesis gave 78,685 cells, of
 which 15,719 are flops. A retry register in the scheduler, which keeps a
-refused warp's turn, brought that to 79,091 cells and 15,726 flops.
+refused warp's turn, brought that to 79,091 cells and 15,726 flops. The return
+register's decoded warp and group added 20 flops and replaced the 64-way
+selects from a binary warp number, which Yosys without ABC had built as long
+gate chains, and the count fell to 73,137 cells.
 
 .. list-table::
    :header-rows: 1
@@ -110,9 +113,13 @@ refused warp's turn, brought that to 79,091 cells and 15,726 flops.
      - 78,685
      - 15,719
      -
-   * - current RTL, ``LANES`` = 16
+   * - scheduler retry, ``LANES`` = 16
      - 79,091
      - 15,726
+     -
+   * - current RTL, ``LANES`` = 16
+     - 73,137
+     - 15,746
      - the design as built
 
 The statement of work asks for about 50,000 cells, and both lane counts are
@@ -346,8 +353,11 @@ flops, taps and endcaps has 12,611.3 um2 of cells, so the core must hold
 38,104.1 um2 at 46%, which is 82,835 um2. With a 2:1 die and a 2.16 um core
 margin the core height ``h`` solves ``h (2h + 4.32) = 82,835``, which gives a
 die of 413.64 x 206.82 um (766 rows) and a core of 409.32 x 202.50 um at
-45.97%. ``make outline`` derives these figures again from a new netlist. The
-outline is not frozen yet.
+45.97%. ``make outline`` derives these figures again from a new netlist. For
+the current netlist (12,261.4 um2 of cells) it gives a die of 411.48 x 205.74
+um, one row and one site pair smaller. The block is still built on the
+413.64 x 206.82 um die, which the current netlist fills to 45.55%, within the
+floorplan check's tolerance of 2 points. The outline is not frozen yet.
 
 Across the width, each wing holds three bank columns of 33.25 um, each with a
 16 um pin channel, which is 3 x 49.25 = 147.75 um. The spine runs from about
