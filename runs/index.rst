@@ -98,6 +98,14 @@ views, so every figure here is an estimate.
      - not run
      - not run
      - 14,711
+   * - :doc:`cts-1`
+     - clock tree and repair
+     - -283.1
+     - -582.1
+     - -120.3 SS, -108.7 FF
+     - not run
+     - not run
+     - not recorded
 
-Hold is the ideal-clock figure before any hold repair. Overflow and DRC need
-global and detailed routing, which no run has reached yet.
+Hold is the ideal-clock figure before any hold repair for placement runs, and
+the propagated-clock figure after repair from the clock tree on.
