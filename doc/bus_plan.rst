@@ -314,149 +314,18 @@ neither routed wires nor guides. ``make bus-plan-cases`` runs
 have, the placed database and a missing database must each fail with their own
 message.
 
-Measured lengths
-----------------
+Measured lengths and track use
+------------------------------
 
-To be filled from a routed run. No figure has been measured yet.
+The tables are generated from the CSV files that ``make bus-plan`` writes. On
+the global route of route-1 every cut through both wings uses at most 59% of
+its available M4 and M6 tracks (the east spine edge on M6), so the wings carry
+their horizontal buses, as review finding R5 required. The lengths are
+farther from the plan. The bank write data runs up to 439 um against the
+115 um planned, which shows that placement did not keep the write-data
+selects at each wing's spine side, and the return and compaction
+writes reach the banks over up to 1,080 um of whole-net guide. The guides
+count every branch of a net, so these lengths are upper bounds until the
+routed database is measured.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 29 8 8 8 8 8 16
-
-   * - Bus
-     - Segment
-     - Bits
-     - Min (um)
-     - Mean (um)
-     - Max (um)
-     - Path max (um)
-     - Layers
-   * - bank read data
-     - per column, six rows
-     -
-     -
-     -
-     -
-     -
-     -
-   * - bank write data
-     - per column, six rows
-     -
-     -
-     -
-     -
-     -
-     -
-   * - crossbar halves
-     - west staging, east staging, select copies
-     -
-     -
-     -
-     -
-     -
-     -
-   * - planner to crossbar
-     - positions and threads
-     -
-     -
-     -
-     -
-     -
-     -
-   * - issue
-     - crossbar to issue register and skid, skid to issue register, issue
-       register to north pins
-     -
-     -
-     -
-     -
-     -
-     -
-   * - compaction write
-     - crossbar to compaction buffer, crossbar to bank pins, compaction
-       buffer to bank pins
-     -
-     -
-     -
-     -
-     -
-     -
-   * - return
-     - south pins to return register
-     -
-     -
-     -
-     -
-     -
-     -
-   * - return write
-     - return register to return buffer, return register to bank pins,
-       return buffer to bank pins
-     -
-     -
-     -
-     -
-     -
-     -
-   * - launch
-     - east pins to launch register and skid, launch register to bank pins
-     -
-     -
-     -
-     -
-     -
-     -
-   * - retire
-     - crossbar to retire queue, retire queue to output register, output
-       register to east pins
-     -
-     -
-     -
-     -
-     -
-     -
-   * - phase table
-     - read data to planner, write data and mask
-     -
-     -
-     -
-     -
-     -
-     -
-   * - lane map
-     - read data to planner, write data
-     -
-     -
-     -
-     -
-     -
-     -
-
-Measured track use
-------------------
-
-To be filled from a routed run. No figure has been measured yet.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 9 9 9 9 9 9 9 9
-
-   * - Cut
-     - Layer
-     - Tracks
-     - Banks
-     - Keep-out
-     - Grid
-     - Available
-     - Used
-     - Use
-   * - west and east outer column, outer channel, middle column, middle
-       channel, inner column and spine edge
-     - M4 and M6
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+.. include:: bus_plan_measured.rst
