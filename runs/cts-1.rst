@@ -95,8 +95,12 @@ delay counts from the mean register arrival, which ``-ignore_clock_latency``
 does not remove. Sign-off holds ``test_mode`` at 0 in the functional mode,
 where the path does not exist.
 
-Closure needs a tree in which the gates sit near the leaf level, or whose
-gated branches are balanced against the free-running flops, and memory taps
-nearer their pins (the corner banks are fed over up to 231 um). This run was
+The gates are large. Six of them each clock about 1,040 flops spread over the
+spine (the return register, the three issue entries and the two return buffer
+entries), the retire queue's gate clocks 539, and 24 more clock 256 each, so
+their branches need most of the tree's depth below the gate. Closure needs
+smaller gates near the leaf level, one for each slice of 64 or so flops with
+the enable fanned out to them, and memory taps nearer their pins (the corner
+banks are fed over up to 231 um). This run was
 carried on to routing unchanged, so that routing and sign-off show every
 other class of violation.
