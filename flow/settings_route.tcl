@@ -23,9 +23,10 @@ set congestion_iterations 15
 set antenna_iterations 5
 
 # detailed routing
-# later passes are bounded, because the first pass leaves tens of thousands of
-# markers and each further pass costs several minutes on this block
-set droute_end_iteration 10
+# The first pass alone takes 52 minutes at 8 threads and leaves about 114,000
+# markers, so the first full pass is stopped after it. Routing closure must
+# bring the markers down before more passes are worth their time.
+set droute_end_iteration 1
 
 # finishing
 # both flavours: a gap beside SLVT cells takes SLVT fill only (DPL-0050 otherwise)

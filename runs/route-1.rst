@@ -38,3 +38,34 @@ antenna rules.
 With global-route parasitics, the slow corner has -400.0 ps of setup and
 -126.2 ps of hold, and the fast corner -14.1 ps and -114.9 ps, on 5,679 setup
 and 4,096 hold endpoints. The causes are those of clock tree 1.
+
+Detailed route
+--------------
+
+The first detailed route was started with ten passes. Its first pass took
+52 minutes at 8 threads (34.8 GB peak) and ended with 113,800 markers:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 113800.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0   1096      0   1073      0    594      0    709      0
+   EOL                  0      0   4883      0   2340      0   1128      0    332      0    241      0    133
+   Metal Spacing       12      0   3084      0   4541      0   2070      0   1855      0   6225      0    525
+   Recheck             16      0   6433      0   3742      0   1331      0    507      0    183      0     20
+   Short                0      3   9829    739   8236     81   2916    168   1308     70   2151    206    725
+   eolKeepOut           0      0  25341      0   7354      0   5765      0   2407      0   2772      0    610
+   [INFO DRT-0267] cpu time = 06:47:44, elapsed time = 00:52:23, memory = 32310.41 (MB), peak = 34805.99 (MB)
+
+Each further pass would have taken a similar time, so the run was stopped
+in its second pass. More than half of the markers are on M2 and M3, where the
+cells' pins are reached (end-of-line keep-out, shorts and spacing), although
+the global route used only 46% of M2 and 45% of M3. The global router's M2
+and M3 reductions of 0.3 and 0.2 do not leave the detailed router enough room
+for pin access at this cell density, which the 15,320 hold buffers raised to
+103,580 cells. Routing closure starts there: a larger reduction on M2 and M3,
+and fewer hold buffers from a better tree.
+
+The route was then run again with its first pass only, so that the flow
+reaches a GDS and the complete sign-off shows every other class of
+violation.
