@@ -24,8 +24,9 @@ set antenna_iterations 5
 
 # detailed routing
 # The first pass alone takes 52 minutes at 8 threads and leaves about 114,000
-# markers, so the first full pass is stopped after it. Routing closure must
-# bring the markers down before more passes are worth their time.
+# markers, so the first full pass stops after one repair pass (the count is the
+# last pass's index). Routing closure must bring the markers down before more
+# passes are worth their time.
 set droute_end_iteration 1
 
 # finishing

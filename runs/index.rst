@@ -106,6 +106,14 @@ views, so every figure here is an estimate.
      - not run
      - not run
      - not recorded
+   * - :doc:`route-1`
+     - first detailed route pass
+     - -400.0 (global route)
+     - -638.9
+     - -126.2 SS, -114.9 FF
+     - 0
+     - 113,800 after the first pass
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.

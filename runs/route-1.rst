@@ -66,6 +66,6 @@ for pin access at this cell density, which the 15,320 hold buffers raised to
 103,580 cells. Routing closure starts there: a larger reduction on M2 and M3,
 and fewer hold buffers from a better tree.
 
-The route was then run again with its first pass only, so that the flow
-reaches a GDS and the complete sign-off shows every other class of
-violation.
+The route was then run again with the first pass and one repair pass only,
+so that the flow reaches a GDS and the complete sign-off shows every other
+class of violation.

@@ -15,8 +15,9 @@ red, return logic blue, crossbar orange, scheduler green, retire pink, launch
 brown, unnamed logic light grey, keep-out outlined at the north edge.
 
 The design is **not signed off**. The current RTL meets the placed timing
-target, and the flow runs through clock tree and global routing. Detailed
-routing, the GDS and the complete sign-off run are still open.
+target, and the flow runs through clock tree and global routing with no
+overflow. The first detailed route leaves 113,800 markers after its first
+pass, and the GDS and the complete sign-off run are still open.
 
 ## Targets and results
 
@@ -38,10 +39,11 @@ and later.
 | SLVT share | at most 28% of cells | 6.3% placed, 6.5% after the tree | runs/placement-10, cts-1 | met |
 | scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 984 flops, flush passes on the placed database | floorplan check, `make scan-shift` | met |
 | keep-out, pin sides, bank orientation, layers | as the specification | all pass | floorplan check | met |
-| global route overflow | none | see runs/route-1 | runs/route-1 | open |
+| global route overflow | none | 0 on every layer, busiest wing cut 58.5% of its M6 tracks | runs/route-1, doc/bus_plan.rst | met |
+| detailed route | no marker | 113,800 after the first pass | runs/route-1 | open |
 | static IR drop | at most 3% per rail | not run | | open |
 | sign-off at both corners | SIGNOFF PASS | not run | | open |
-| bus plan | every bus of 64 bits or more, routed | guide lengths only | doc/bus_plan.rst | open |
+| bus plan | every bus of 64 bits or more, routed | global-route guide lengths of route-1 | doc/bus_plan.rst | open |
 
 The memory timing rests on the macros' typical-only Liberty views, so every
 timing figure is an estimate.
@@ -76,11 +78,17 @@ timing figure is an estimate.
   from `rst_n` is timed in the flow with the port delay counted from the mean
   register arrival, and fails by up to 258 ps there. Sign-off's functional
   mode holds `test_mode` at 0.
-- Detailed routing, fill, GDS, IR drop, gate simulation, equivalence and the
-  complete sign-off run in both modes have not been run on this RTL.
-- The bus plan has guide lengths from a global route of an earlier netlist
-  only. Its write-data buses reach up to 320 um against the 115 um planned,
-  so the write selects do not stay at the spine side of each wing.
+- Detailed routing leaves 113,800 markers after its first pass, more than
+  half of them pin access on M2 and M3 (runs/route-1). Fill, GDS, IR drop,
+  gate simulation, equivalence and the complete sign-off run in both modes
+  have not been run on this RTL.
+- The bus plan has guide lengths from the global route only. Its write-data
+  buses reach up to 439 um against the 115 um planned, so placement does not
+  keep the write selects at the spine side of each wing.
+- A trial on the branch `clock-gate-slices` splits every gate of 256 flops or
+  more into one gate per 64-flop slice. It cuts register skew at SS from
+  220 to 138 ps and hold after repair from -120 to -43 ps, but the gate
+  enables still miss by about 200 ps (its runs/cts-2). It is not on main.
 - The cell count is 46% above the statement of work's 50,000. Twelve lanes
   would come nearer but leave the bank ports no slack for the throughput goal
   (specification, Size).
