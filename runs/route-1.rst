@@ -68,4 +68,7 @@ and fewer hold buffers from a better tree.
 
 The route was then run again with the first pass and one repair pass only,
 so that the flow reaches a GDS and the complete sign-off shows every other
-class of violation.
+class of violation. Its first pass repeated the same 113,800 markers in
+about 55 minutes, and the repair pass had reached 10% in 8 minutes when the
+run was stopped. No routed database, GDS or complete sign-off run exists
+yet.
