@@ -318,14 +318,14 @@ Measured lengths and track use
 ------------------------------
 
 The tables are generated from the CSV files that ``make bus-plan`` writes. On
-the global route of route-1 every cut through both wings uses at most 59% of
-its available M4 and M6 tracks (the east spine edge on M6), so the wings carry
-their horizontal buses, as review finding R5 required. The lengths are
-farther from the plan. The bank write data runs up to 439 um against the
-115 um planned, which shows that placement did not keep the write-data
-selects at each wing's spine side, and the return and compaction
-writes reach the banks over up to 1,080 um of whole-net guide. The guides
-count every branch of a net, so these lengths are upper bounds until the
-routed database is measured.
+the detailed route of route-1 every cut through both wings uses at most 59%
+of its available M4 and M6 tracks (the east spine edge, 58.7% on both), so
+the wings carry their horizontal buses, as review finding R5 required. The
+lengths are farther from the plan. The bank write data runs up to 441.6 um of
+wire against the 115 um planned, 331.2 um of it between its farthest pins,
+which shows that placement did not keep the write-data selects at each wing's
+spine side. The return and compaction writes reach the banks over 450 to
+550 um of path, and the launch register over 763 um. Four pins of the measured nets are not
+reached by any wire, because the route still has markers.
 
 .. include:: bus_plan_measured.rst

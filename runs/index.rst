@@ -107,13 +107,13 @@ views, so every figure here is an estimate.
      - not run
      - not recorded
    * - :doc:`route-1`
-     - first detailed route pass
-     - -400.0 (global route)
-     - -638.9
-     - -126.2 SS, -114.9 FF
+     - GDS and complete sign-off
+     - -420.0 (sign-off)
+     - -958
+     - -107.1 SS, -111.2 FF
      - 0
-     - 113,800 after the first pass
-     - not recorded
+     - 46,676 after two passes
+     - 15,994
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.

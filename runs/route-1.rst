@@ -68,7 +68,70 @@ and fewer hold buffers from a better tree.
 
 The route was then run again with the first pass and one repair pass only,
 so that the flow reaches a GDS and the complete sign-off shows every other
-class of violation. Its first pass repeated the same 113,800 markers in
-about 55 minutes, and the repair pass had reached 10% in 8 minutes when the
-run was stopped. No routed database, GDS or complete sign-off run exists
-yet.
+class of violation. The first pass repeated the same 113,800 markers in 46
+minutes, and the repair pass took 67 minutes (37.3 GB peak) and left 46,676:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 46676.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    785      0    629      0    243      0    102      0
+   EOL                  0   2196      0   1304      0    828      0    198      0     94      0     20
+   Metal Spacing       13   1180      0   2807      0    803      0    471      0   1832      0    104
+   Short                0   3607    242   5996     34   1384     26    333      8    709      3    221
+   eolKeepOut           0   9879      0   4139      0   4194      0   1027      0    515      0     60
+   [INFO DRT-0267] cpu time = 14:41:49, elapsed time = 01:53:21, memory = 33225.54 (MB), peak = 37344.29 (MB)
+   detailed route: 34612 DRC markers
+
+The last line counts the entries of the router's DRC report, which merges
+markers that the router's own count keeps apart. The routed database has
+2,683 mm of signal wire and 1.90 million vias, and the antenna check finds
+nothing. Fill took a minute and added 1,245,095 filler cells, and the GDS was
+streamed from the DEF with the memories as empty cells. That database and
+GDS are the ones that the first complete sign-off run judged.
+
+Sign-off
+--------
+
+The complete ``signoff run`` on this GDS (both modes, SS, TT and FF) ended
+in SIGNOFF FAIL and was recorded in ``runs/signoff.csv``. Function, logic,
+power, grid, placement, macros and the constraint checks pass: the bench at
+gate level, equivalence with the synthesized netlist and the RTL match all
+hold. The misses, each a row of ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - routing
+     - 45,627 router markers, 9,451 shorts
+   * - drc
+     - 3,763 judged markers (127,002 more in rules that stock blocks break too)
+   * - lvs
+     - 1,602 shorted nets
+   * - ir
+     - VDD 6.4% (44.9 mV), VSS 29.5% (207 mV)
+   * - slack
+     - setup -420 ps SS, -183 ps TT, -49 ps FF; hold -107 ps SS, -111 ps FF
+   * - clocks
+     - port skew 93 ps, clock slew 146 ps
+   * - electrical
+     - 643 pins over the slew limit at SS, worst 711 ps
+   * - structure
+     - four constant issue phase bits, since listed as allowed
+
+The worst setup and hold path at SS and FF are in ``route-1-paths.txt``
+beside this record. Most routing and DRC markers lie beside the supply
+grid's via stacks from the M1 rails to the M9 straps (the VDD and VSS entries
+at x 204.9, 222.5 and 247.4 um), which block every layer in between. The
+VSS drop peaks at the east edge (411.2, 77.8 um), beyond the last M9 strap.
+
+A congestion excerpt from the fifth global-route iteration, at the west
+wing's inner edge:
+
+::
+
+   violation type: Horizontal congestion
+   	comment: capacity:22 usage:23 overflow:1
+   	bbox = (105.4500, 58.7100) - (106.0200, 59.2800) on Layer -

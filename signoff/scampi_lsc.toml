@@ -42,3 +42,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after placement"
+
+# issued rays are node (0) or leaf (1), so each slot's upper phase bit is 0
+[[allow]]
+what = "constant_output"
+names = ["issue_phase[1]", "issue_phase[3]", "issue_phase[5]", "issue_phase[7]"]
+reason = "the issue port carries only node (0) and leaf (1) phases, so the upper bit of each slot's phase field is always 0 (interface, Issue port)"

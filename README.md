@@ -8,101 +8,106 @@ packs node rays into the low lanes and leaf rays after them through a
 rays out as 128-bit hit records. It is one flat ASAP7 block, `scampi_lsc`,
 with one clock at 1.125 GHz and 18 SRAM macros.
 
-![placed design](doc/placement.png)
+![routed design](doc/layout.png)
 
-Placement of run placement-5 (commit ade9bf0): banks in dark grey, issue logic
-red, return logic blue, crossbar orange, scheduler green, retire pink, launch
-brown, unnamed logic light grey, keep-out outlined at the north edge.
+Routed layout of run route-1 (RTL of commit 3cb80ae, flow of commit d92b73e),
+drawn from its GDS by `scripts/gds_picture.py`: M6 across the wings in purple,
+M7 down the spine in teal, M4 and M5 in red and yellow, M2 and M3 below them.
+The memories are empty cells of the stream, so only their pins show. The
+placement picture of run placement-5 is `doc/placement.png`.
 
-The design is **not signed off**. The current RTL meets the placed timing
-target, and the flow runs through clock tree and global routing with no
-overflow. The first detailed route leaves 113,800 markers after its first
-pass, and the GDS and the complete sign-off run are still open.
+The design is **not signed off**. The first full pass reached a routed GDS,
+and the complete `signoff run` on it (both modes, SS, TT and FF) ends in
+SIGNOFF FAIL. Every miss of that run stands in `signoff/pending`. The RTL is
+frozen since that pass, with early clock gate enables and the outline that
+the frozen netlist gives at 46%, and the clock tree is now built to the gates
+as leaves, which removed the hold misses (runs/cts-3, cts-4). That frozen
+design has been placed and clocked but not yet routed.
 
 ## Targets and results
 
-Placed and routed figures come from the runs named in the table, made on
-commit 3cb80ae (RTL) with the stages of commit 1cdeae2. Bench figures come
-from `signoff run --only lock,design,bench,coverage,mutants` on commit 8ade0e8
-and later.
+Routed and sign-off figures come from run route-1 and the complete sign-off
+run on it, made on commit 3cb80ae (RTL) with the stages of commit d92b73e;
+`runs/signoff.csv` holds its figures. Figures for the frozen RTL (commit
+f16ae98) come from placement-11 and cts-4, with the stages of commit 108b85d.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
-| clock, setup at SS after placement | WNS no worse than -44 ps, ideal clocks | -41.5 ps, TNS -10.8 ns | runs/placement-10 | met |
-| clock, setup at SS after the tree | no violation | -283.1 ps | runs/cts-1 | open |
-| hold at SS and FF after the tree | no violation | -120.3 ps SS, -108.7 ps FF | runs/cts-1 | open |
-| throughput | at least 4000 rays per 1000 cycles | 4000 | bench `+test=workload` | met |
-| compaction latency | at most 6 cycles | 5 | bench `+test=latency` | met |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | signoff coverage | met |
-| size | about 50,000 cells | 73,137 synthesized, 86,239 placed, 103,580 after hold repair | specification, Size | open |
-| utilization | 46% | 45.6% floorplan, 48.5% placed | runs/placement-10 | met |
-| SLVT share | at most 28% of cells | 6.3% placed, 6.5% after the tree | runs/placement-10, cts-1 | met |
-| scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 984 flops, flush passes on the placed database | floorplan check, `make scan-shift` | met |
-| keep-out, pin sides, bank orientation, layers | as the specification | all pass | floorplan check | met |
-| global route overflow | none | 0 on every layer, busiest wing cut 58.5% of its M6 tracks | runs/route-1, doc/bus_plan.rst | met |
-| detailed route | no marker | 113,800 after the first pass | runs/route-1 | open |
-| static IR drop | at most 3% per rail | not run | | open |
-| sign-off at both corners | SIGNOFF PASS | not run | | open |
-| bus plan | every bus of 64 bits or more, routed | global-route guide lengths of route-1 | doc/bus_plan.rst | open |
+| setup at SS, routed | no violation | -420 ps, 6,905 endpoints | sign-off, route-1 | open |
+| setup at SS after the tree, frozen RTL | no violation | -227.9 ps, 4,717 endpoints | runs/cts-4 | open |
+| hold at SS and FF, routed | no violation | -107 ps SS, -111 ps FF | sign-off, route-1 | open |
+| hold at SS and FF after the tree, frozen RTL | no violation | +9.2 ps SS, +9.1 ps FF, 3,436 hold buffers | runs/cts-4 | met before routing |
+| placed setup at SS, frozen RTL | within 5% of the period, ideal clocks | -45.4 ps, TNS -8.8 ns | runs/placement-11 | met |
+| throughput | at least 4000 rays per 1000 cycles | 4000 | sign-off bench | met |
+| compaction latency | at most 6 cycles | 5 | sign-off bench | met |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off coverage | met |
+| mutants | sign-off's bars | 93.3% overall, 90% control | sign-off mutants | met |
+| gate-level simulation, equivalence, RTL match | pass | pass | sign-off gatesim, equiv, rtl | met |
+| size | about 50,000 cells | 75,174 synthesized (frozen RTL), 94,392 after hold repair | specification, Size; runs/cts-4 | open |
+| utilization | 46% | 45.98% floorplan on the frozen outline, 49.3% placed | specification, Floorplan; runs/placement-11 | met |
+| SLVT share | at most 28% of cells | 8.1% after the tree | runs/cts-4 | met |
+| scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 984, flush passes after the reorder | `make scan-shift` | met |
+| detailed route | no marker | 46,676 router markers after two passes | runs/route-1 | open |
+| DRC, LVS | SIGNOFF PASS | 3,763 judged DRC markers, 1,602 shorted nets | sign-off drc, lvs | open |
+| static IR drop | at most 3% per rail | VDD 6.4%, VSS 29.5% | sign-off ir | open |
+| clock slew and port skew | sign-off's bars | 146 ps slew, 93 ps port skew | sign-off clocks | open |
+| signal slew | Liberty's limit | 643 pins over at SS, worst 711 ps | sign-off electrical | open |
+| wing track use | within the tracks of each cut | at most 58.7% of M4 and M6 (routed) | doc/bus_plan.rst | met |
+| sign-off at both corners | SIGNOFF PASS | SIGNOFF FAIL | sign-off, route-1 | open |
 
 The memory timing rests on the macros' typical-only Liberty views, so every
 timing figure is an estimate.
 
 ## Closed
 
-- Specification (`doc/specification.rst`), interface (`doc/interface.rst`),
-  integration notes and the design review table (`doc/design_review.rst`).
+- Specification, interface, integration notes and the design review table.
 - Reference model, RTL at full size (`LANES` = 16) and a self-checking
-  testbench of twelve runs that pass, with the throughput and latency goals
-  met. Mutants and coverage run in CI and pass their bars.
-- The compaction wait bound (no complete warp waits for more than 64 other
-  compactions) is checked by the reference model in every run, on each of the
-  issue and retire paths, which keep compaction order separately.
-- Placed timing within 5% of the period. The bank write-data selects no
-  longer wait for the read grant or for the per-warp lookups: the read and
-  the outstanding and resident checks gate only the bank enables, and the
-  return register keeps its warp decoded (runs/placement-6 to placement-10).
-- Constraints by mode, synthesis, floorplan, macro and pin placement, power
-  grid, scan swap and stitching, global and detailed placement, clock tree,
-  repair at both corners and global routing, all as scripts in `flow/`.
-- A gate-level scan flush of every chain (`scripts/scan_shift.sh`) with a
-  crossed-chain case that must fail, run in CI on the placed database.
+  testbench of twelve runs, with the throughput and latency goals met.
+  Mutants and coverage run in CI and pass their bars.
+- RTL freeze at commit f16ae98 (specification, Size), with the outline of
+  412.02 x 206.01 um that the frozen netlist gives at 46% (specification,
+  Floorplan). Later RTL changes need a reason from a report, a review or a
+  failing test.
+- The whole flow from synthesis to GDS as scripts in `flow/`, and `make
+  signoff`, which builds the GDS and runs the complete sign-off with the
+  project's own checks.
+- A complete sign-off run on a routed GDS in both modes, with every miss in
+  `signoff/pending` and its figures in `runs/signoff.csv`.
+- The clock tree is built to the clock gates as leaves: gates are cloned per
+  group of at most 24 flops, memories and free-running flops sit behind
+  buffers of their own, and scan chains are reordered by gate after the tree.
+  Register skew at SS fell from 220 to 137 ps and hold is met after repair
+  (runs/cts-3, cts-4).
+- The bus plan with lengths and track use measured on the routed database
+  (doc/bus_plan.rst).
 
 ## Open
 
-- The clock tree places the 106 clock gates about 250 ps ahead of the flops
-  that drive their enables, and leaves 220 ps of register skew at SS. Setup
-  after the tree is -283 ps and hold -120 ps, with 15,320 hold buffers
-  (runs/cts-1).
-- The flow SDC leaves `test_mode` free, so the reset synchronizer's bypass
-  from `rst_n` is timed in the flow with the port delay counted from the mean
-  register arrival, and fails by up to 258 ps there. Sign-off's functional
-  mode holds `test_mode` at 0.
-- Detailed routing leaves 113,800 markers after its first pass, more than
-  half of them pin access on M2 and M3 (runs/route-1). Fill, GDS, IR drop,
-  gate simulation, equivalence and the complete sign-off run in both modes
-  have not been run on this RTL.
-- The bus plan has guide lengths from the global route only. Its write-data
-  buses reach up to 439 um against the 115 um planned, so placement does not
-  keep the write selects at the spine side of each wing.
-- A trial on the branch `clock-gate-slices` splits every gate of 256 flops or
-  more into one gate per 64-flop slice. It cuts register skew at SS from
-  220 to 138 ps and hold after repair from -120 to -43 ps, but the gate
-  enables still miss by about 200 ps (its runs/cts-2). It is not on main.
-- The cell count is 46% above the statement of work's 50,000. Twelve lanes
-  would come nearer but leave the bank ports no slack for the throughput goal
-  (specification, Size).
-- Four mutants survive. Two change only the compaction write-back (a held
-  group written to another bank, one inverted bit of the held data), whose
-  data is never read before every lane's return overwrites it, so no test at
-  the ports can see them. One changes the lane map select at launch, which
-  picks the other half of the lane map with the same result. One lets a read
-  be granted while the return buffer is full; nothing is lost or reordered,
-  and its only effect at the ports is a longer hold-off of return beats,
-  which the specification does not bound yet.
-- RTL freeze is not declared, and the outline is not frozen. The current
-  netlist gives a 411.48 x 205.74 um die at 46%; the block is built on the
-  earlier 413.64 x 206.82 um die (specification, Floorplan).
+- Setup after the tree is -227.9 ps on the frozen RTL. 163 of 1,580 gate
+  enables still miss, all driven by port handshakes: `retire_ready`
+  (-227.9 ps), `launch_valid` (-226.2 ps), `ret_valid` (-107.4 ps) and
+  `issue_ready` (-11.9 ps), because the ports' budgets leave a gate too little
+  of the cycle (runs/cts-4). The first memory write input follows at
+  -133.5 ps.
+- Routing: route-1 was stopped after one repair pass with 46,676 markers,
+  most of them beside the supply grid's M1-to-M9 via stacks and on M2 and M3
+  pin access. The frozen design has not been routed. Its global route uses
+  larger reductions on M2 and M3.
+- Static IR drop fails (VDD 6.4%, VSS 29.5%): the grid has no straps between
+  the M1 rails and the M8 and M9 mesh, and its east end reaches no M9 strap.
+- Clock slew at the return register (146 ps) and port skew (93 ps) fail on
+  the first tree, and 643 signal pins exceed the slew limit on long spine
+  wires.
+- The bank write data runs up to 441.6 um against the 115 um planned, and
+  the launch queue reaches the banks over 763 um (doc/bus_plan.rst).
+- The cell count is 50% above the statement of work's 50,000 (specification,
+  Size).
+- Four mutants survive. Two change only the compaction write-back, whose data
+  is never read before every lane's return overwrites it. One changes the
+  lane map select at launch, which picks the other half of the lane map with
+  the same result. One lets a read be granted while the return buffer is
+  full, whose only effect at the ports is a longer hold-off of return beats,
+  which the specification does not bound.
 
 ## Use
 
@@ -119,7 +124,7 @@ database with its crossed-chain case.
 `make signoff` builds everything to GDS and runs the complete `signoff run`
 with the project's own checks (floorplan, reset, clock report, scan flush, bus
 plan). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
-`final`, `gds`, `report`, `clock-report`, `bus-plan`, `picture`, `outline`,
+`final`, `gds`, `report`, `clock-report`, `bus-plan`, `picture`, `layout-picture`, `outline`,
 `function`, `early`, `clean`. Results go to `build/scampi_lsc/`. Runs repeat
 exactly at the default thread count, which is part of each stage's stamp.
 
