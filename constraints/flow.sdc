@@ -6,6 +6,12 @@ set test_budget [expr {0.5 * $clk_period}]
 set constraints [file dirname [info script]]
 
 source $constraints/clock.sdc
+
+# test mode is static and only selects the reset synchroniser's bypass, which exists only
+# under the 10 ns shift clock (its hold is false from rst_n in every mode); held at 0 here
+# as in the functional mode, so that the flow does not time the bypass at the functional period
+set_case_analysis 0 [get_ports test_mode]
+
 source $constraints/interfaces.sdc
 source $constraints/derates.sdc
 

@@ -4,11 +4,15 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+# gates split into groups of at most this many flops within the cluster diameter,
+# each gate driving its group with no buffer below it
+set gate_clone_sinks 24
+set gate_clone_drive ICGx4
+set clock_free_buffer BUFx4_ASAP7_75t_L
 set memory_clock_pins {clk rclk wclk}
-# memory taps: search radius in microns, and the delay in ps left for their own buffer
-set memory_clock_reach 60
-set memory_clock_step 30
 set memory_clock_buffer BUFx8_ASAP7_75t_L
+# stands in the tree for each gate and clock buffer while the tree is built
+set clock_leaf_placeholder DFFHQNx1_ASAP7_75t_L
 
 # timing repair after the tree
 set hold_margin 10
