@@ -114,6 +114,22 @@ views, so every figure here is an estimate.
      - 0
      - 113,800 after the first pass
      - not recorded
+   * - :doc:`cts-2`
+     - clock tree and repair, branch only
+     - -312.7
+     - -231.6
+     - -42.7 SS, -48.3 FF
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`cts-3`
+     - clock tree and repair
+     - -239.5
+     - -257.7
+     - +9.3 SS, +7.0 FF
+     - not run
+     - not run
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.
