@@ -4,6 +4,9 @@ module compaction_buffer (
   input  logic              rst_sync_n,
 
   input  logic              capture,
+  input  logic              attempt_valid,
+  input  logic [2:0]        beats_left,
+  input  logic              beat_retire,
   input  logic [5:0]        capture_warp,
   input  logic [1:0]        capture_group,
   input  logic [3:0]        capture_moved,
@@ -17,6 +20,7 @@ module compaction_buffer (
 );
 
   logic reset_n;
+  logic capture_open;
   logic tag_clk;
 
   always_ff @(posedge clk) begin
@@ -32,10 +36,16 @@ module compaction_buffer (
     end
   end
 
+  // The buffer is read only in the cycle after a capture, so while it is
+  // empty it may load on any attempt that could meet a compaction beat. The
+  // capture itself waits on the read grant and the moved lanes, which come
+  // too late for the gates.
+  assign capture_open = !held_valid & attempt_valid & (beats_left != 3'd0) & !beat_retire;
+
   // group tags
   clock_gate u_cg_tag (
     .clk       (clk),
-    .enable    (capture),
+    .enable    (capture_open),
     .scan_en   (scan_en),
     .gated_clk (tag_clk)
   );
@@ -46,14 +56,14 @@ module compaction_buffer (
     held_moved <= capture_moved;
   end
 
-  // one slot per destination slot, loaded only for moved lanes
+  // one slot per destination slot, read only for moved lanes
   for (genvar k = 0; k < 4; k++) begin : gen_slot
     logic         slot_clk;
     logic [255:0] ray;
 
     clock_gate u_cg_slot (
       .clk       (clk),
-      .enable    (capture & capture_moved[k]),
+      .enable    (capture_open),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );

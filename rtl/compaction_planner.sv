@@ -87,7 +87,9 @@ module compaction_planner #(
     reset_n <= rst_sync_n;
   end
 
-  // attempt registers, loaded at E1 with the phase table and lane map reads
+  // attempt registers, loaded at E1 with the phase table and lane map reads.
+  // Nothing reads them outside an attempt, so their gate is open in every
+  // cycle that could start one, because the start itself settles too late.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       attempt_valid <= 1'b0;
@@ -98,7 +100,7 @@ module compaction_planner #(
 
   clock_gate u_cg_attempt (
     .clk       (clk),
-    .enable    (start),
+    .enable    (!attempt_valid & !map_write),
     .scan_en   (scan_en),
     .gated_clk (attempt_clk)
   );
@@ -122,7 +124,9 @@ module compaction_planner #(
     assign done_count[j] = count_bits(done[4*j+3:4*j]);
   end
 
-  // plan registers, loaded at E2 when the bank read is granted
+  // plan registers, loaded at E2 on every attempt. A refused attempt also
+  // loads them, because the read grant is too late for the gate, and the
+  // plan is only read while plan_valid or map_write is set.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       plan_valid <= 1'b0;
@@ -133,7 +137,7 @@ module compaction_planner #(
 
   clock_gate u_cg_plan (
     .clk       (clk),
-    .enable    (read_grant),
+    .enable    (attempt_valid),
     .scan_en   (scan_en),
     .gated_clk (plan_clk)
   );

@@ -4,6 +4,8 @@ module issue_port (
   input  logic          rst_sync_n,
 
   input  logic          push,
+  input  logic [2:0]    beats_left,
+  input  logic          beat_retire,
   input  logic [1023:0] push_ray,
   input  logic [5:0]    push_warp,
   input  logic [1:0]    push_group,
@@ -30,26 +32,26 @@ module issue_port (
 
   localparam int WIDTH = 1024 + 6 + 2 + 4 + 4;
 
-  logic             reset_n;
-  logic [WIDTH-1:0] push_entry;
-  logic [WIDTH-1:0] out_entry;
-  logic [WIDTH-1:0] skid_head;
-  logic [WIDTH-1:0] skid_tail;
-  logic [1:0]       skid_valid;
-  logic [1:0]       skid_valid_next;
-  logic             issue_valid_next;
-  logic             out_enable;
-  logic             out_load;
-  logic             take_skid;
-  logic             to_skid;
-  logic             head_load;
-  logic             tail_load;
-  logic             transfer;
-  logic [3:0]       out_leaf;
-  logic             out_clk;
-  logic             head_clk;
-  logic             tail_clk;
-  logic             transfer_clk;
+  logic                  reset_n;
+  logic [WIDTH-1:0]      push_entry;
+  logic [WIDTH-1:0]      out_entry;
+  logic [1:0][WIDTH-1:0] entry;
+  logic [1:0]            entry_filled;
+  logic [WIDTH-1:0]      skid_head;
+  logic [1:0]            skid_valid;
+  logic [1:0]            skid_valid_next;
+  logic                  write_pointer;
+  logic                  read_pointer;
+  logic                  issue_valid_next;
+  logic                  out_enable;
+  logic                  out_load;
+  logic                  take_skid;
+  logic                  to_skid;
+  logic                  push_ahead;
+  logic                  transfer;
+  logic [3:0]            out_leaf;
+  logic                  out_clk;
+  logic                  transfer_clk;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_sync_n;
@@ -87,52 +89,59 @@ module issue_port (
     end
   end
 
-  // two-entry skid, head first
+  // two-entry skid, a queue with its own pointers
   assign take_skid = out_enable & skid_valid[0];
   assign to_skid = push & !(out_enable & !skid_valid[0]);
-  assign head_load = to_skid & (!skid_valid[0] | take_skid) | take_skid & skid_valid[1];
-  assign tail_load = to_skid & skid_valid[0] & !take_skid;
   assign skid_valid_next[0] = to_skid | skid_valid[1] | (skid_valid[0] & !take_skid);
-  assign skid_valid_next[1] = tail_load | (skid_valid[1] & !take_skid);
+  assign skid_valid_next[1] = (to_skid & skid_valid[0] & !take_skid) | (skid_valid[1] & !take_skid);
 
-  clock_gate u_cg_head (
-    .clk       (clk),
-    .enable    (head_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
+  // The crossbar pushes only while space_one is set, so the entry under the
+  // write pointer is free on every push and can load even when the beat goes
+  // straight to the output register. The push is rebuilt here from the
+  // crossbar's queue registers to keep issue_ready and the shift net off the
+  // gates. A beat can reach the skid only behind a valid output register or
+  // skid entry.
+  assign push_ahead = (beats_left != 3'd0) & !beat_retire & space_one & (issue_valid | skid_valid[0]);
 
-  always_ff @(posedge head_clk) begin
-    skid_head <= skid_valid[1] ? skid_tail : push_entry;
+  for (genvar e = 0; e < 2; e++) begin : gen_entry
+    logic entry_clk;
+
+    clock_gate u_cg_entry (
+      .clk       (clk),
+      .enable    (push_ahead & (write_pointer == 1'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[e] <= push_entry;
+    end
+
+    assign entry_filled[e] = skid_valid[1] | (skid_valid[0] & (read_pointer == 1'(e)));
   end
 
-  clock_gate u_cg_tail (
-    .clk       (clk),
-    .enable    (tail_load),
-    .scan_en   (scan_en),
-    .gated_clk (tail_clk)
-  );
-
-  always_ff @(posedge tail_clk) begin
-    skid_tail <= push_entry;
-  end
+  assign skid_head = entry[read_pointer];
 
   // the skid fills only behind a valid output register
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       skid_valid <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       space_one <= 1'b1;
       space_two <= 1'b1;
     end else begin
       skid_valid <= skid_valid_next;
+      write_pointer <= write_pointer ^ to_skid;
+      read_pointer <= read_pointer ^ take_skid;
       space_one <= !skid_valid_next[1];
       space_two <= !skid_valid_next[0];
     end
   end
 
   // warps with a beat still to transfer
-  assign entry_valid = {skid_valid[1], skid_valid[0], issue_valid};
-  assign entry_warp = {skid_tail[1029:1024], skid_head[1029:1024], issue_warp};
+  assign entry_valid = {entry_filled, issue_valid};
+  assign entry_warp = {entry[1][1029:1024], entry[0][1029:1024], issue_warp};
 
   // transfer record for the outstanding lanes
   assign transfer = issue_valid & issue_ready;

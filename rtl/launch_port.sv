@@ -22,21 +22,19 @@ module launch_port (
   output logic         hit_select
 );
 
-  logic         reset_n;
-  logic         accept;
-  logic         push;
-  logic         config_write;
-  logic         skid_valid;
-  logic         head_load;
-  logic         skid_load;
-  logic         head_valid_next;
-  logic         skid_valid_next;
-  logic         head_clk;
-  logic         skid_clk;
-  logic [5:0]   skid_warp;
-  logic [3:0]   skid_lane;
-  logic         skid_last;
-  logic [255:0] skid_data;
+  logic              reset_n;
+  logic              accept;
+  logic              push;
+  logic              config_write;
+  logic              skid_valid;
+  logic              head_valid_next;
+  logic              skid_valid_next;
+  logic              write_pointer;
+  logic              read_pointer;
+  logic [1:0][5:0]   entry_warp;
+  logic [1:0][3:0]   entry_lane;
+  logic [1:0]        entry_last;
+  logic [1:0][255:0] entry_data;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_sync_n;
@@ -58,19 +56,22 @@ module launch_port (
     end
   end
 
-  // launch register and skid
-  assign head_load = push & (!head_valid | head_granted) | head_granted & skid_valid;
-  assign skid_load = push & head_valid & !head_granted;
+  // launch register and skid, as a two-entry queue. head_valid and
+  // skid_valid count the entries, and the pointers say which entry is which.
   assign head_valid_next = push | skid_valid | (head_valid & !head_granted);
-  assign skid_valid_next = skid_load | (skid_valid & !head_granted);
+  assign skid_valid_next = (push & head_valid & !head_granted) | (skid_valid & !head_granted);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
+      write_pointer <= write_pointer ^ push;
+      read_pointer <= read_pointer ^ head_granted;
     end
   end
 
@@ -82,39 +83,29 @@ module launch_port (
     end
   end
 
-  clock_gate u_cg_head (
-    .clk       (clk),
-    .enable    (head_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
+  // The entry under the write pointer is always free while launch_ready is
+  // high, so its gate needs only the handshake and not the grant.
+  for (genvar e = 0; e < 2; e++) begin : gen_entry
+    logic entry_clk;
 
-  always_ff @(posedge head_clk) begin
-    if (skid_valid) begin
-      head_warp <= skid_warp;
-      head_lane <= skid_lane;
-      head_last <= skid_last;
-      head_data <= skid_data;
-    end else begin
-      head_warp <= launch_warp;
-      head_lane <= launch_lane;
-      head_last <= launch_last;
-      head_data <= launch_data;
+    clock_gate u_cg_entry (
+      .clk       (clk),
+      .enable    (push & (write_pointer == 1'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_warp[e] <= launch_warp;
+      entry_lane[e] <= launch_lane;
+      entry_last[e] <= launch_last;
+      entry_data[e] <= launch_data;
     end
   end
 
-  clock_gate u_cg_skid (
-    .clk       (clk),
-    .enable    (skid_load),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_warp <= launch_warp;
-    skid_lane <= launch_lane;
-    skid_last <= launch_last;
-    skid_data <= launch_data;
-  end
+  assign head_warp = entry_warp[read_pointer];
+  assign head_lane = entry_lane[read_pointer];
+  assign head_last = entry_last[read_pointer];
+  assign head_data = entry_data[read_pointer];
 
 endmodule

@@ -58,6 +58,7 @@ module ray_crossbar #(
   logic [2:0]                       count;
   logic                             shift;
   logic                             select_enable;
+  logic                             slice_enable;
   logic                             queue_clk;
   logic                             warp_clk;
   logic                             hit_select;
@@ -174,20 +175,28 @@ module ray_crossbar #(
 
   // select copies of the current beat, one per 64-bit slice, each with its
   // own gate so that synthesis keeps them apart and no select net carries
-  // more than 64 multiplexer bits and a few status gates
+  // more than 64 multiplexer bits and a few status gates. The gates open
+  // while any beat is queued and the copies hold on their own, because the
+  // output credits in shift arrive too late for a clock gate.
+  assign slice_enable = load | (count != 3'd0);
+
   for (genvar s = 0; s < 4; s++) begin : gen_slice
     logic                  slice_clk;
     logic [3:0][LANES-1:0] copy;
 
     clock_gate u_cg_slice (
       .clk       (clk),
-      .enable    (select_enable),
+      .enable    (slice_enable),
       .scan_en   (scan_en),
       .gated_clk (slice_clk)
     );
 
     always_ff @(posedge slice_clk) begin
-      copy <= load ? load_select : select_next;
+      if (load) begin
+        copy <= load_select;
+      end else if (shift) begin
+        copy <= select_next;
+      end
     end
 
     assign select_copy[s] = copy;

@@ -38,6 +38,7 @@ module return_port (
   logic [1:0]      buffer_busy;
   logic            move;
   logic [1:0]      move_into;
+  logic [1:0]      buffer_open;
   logic            hold;
   logic            register_valid_next;
   logic [1:0][3:0] buffer_slots_next;
@@ -117,7 +118,12 @@ module return_port (
     register_ray <= ret_ray;
   end
 
-  // return buffer
+  // return buffer. An empty entry takes the register's beat in every cycle
+  // that the register is valid, because the move itself waits on the grants
+  // and the outstanding lookup, and its slots stay clear unless the beat moves.
+  assign buffer_open[0] = register_valid & !buffer_busy[0];
+  assign buffer_open[1] = register_valid & buffer_busy[0] & !buffer_busy[1];
+
   for (genvar e = 0; e < 2; e++) begin : gen_buffer
     logic          buffer_clk;
     logic [5:0]    warp;
@@ -126,7 +132,7 @@ module return_port (
 
     clock_gate u_cg_buffer (
       .clk       (clk),
-      .enable    (move_into[e]),
+      .enable    (buffer_open[e]),
       .scan_en   (scan_en),
       .gated_clk (buffer_clk)
     );

@@ -334,6 +334,11 @@ module warp_scheduler #(
     logic             load_hit;
     logic             flip_hit;
     logic             free_hit;
+    logic             launch_named;
+    logic             return_named;
+    logic             retry_named;
+    logic             candidate_named;
+    logic             attempt_named;
     logic [LANES-1:0] live_lanes;
     logic [LANES-1:0] outstanding_lanes;
     logic             is_resident;
@@ -351,10 +356,20 @@ module warp_scheduler #(
     assign flip_hit = map_write & (map_write_warp == WARP);
     assign free_hit = free_valid & (free_warp == WARP);
 
+    // The gate opens on every event that could name this warp, from the
+    // registers behind each hit, because the launch grant, the start and the
+    // read grant settle too late for a clock gate. The always blocks below
+    // hold on their own when the gate opens without a hit.
+    assign launch_named = launch_head_valid & (launch_head_warp == WARP);
+    assign return_named = return_process & return_warp_high[w/8] & return_warp_low[w%8];
+    assign retry_named = retry_valid & (retry_warp == WARP);
+    assign candidate_named = candidate_valid & (candidate_warp == WARP);
+    assign attempt_named = attempt_valid & (attempt_warp == WARP);
+
     clock_gate u_cg_warp (
       .clk       (clk),
-      .enable    (!reset_n | launch_hit | return_hit | transfer_hit | start_hit | grant_hit | refuse_hit | load_hit
-                  | flip_hit | free_hit),
+      .enable    (!reset_n | launch_named | return_named | transfer_hit | retry_named | candidate_named | attempt_named
+                  | load_hit | flip_hit | free_hit),
       .scan_en   (scan_en),
       .gated_clk (warp_clk)
     );
