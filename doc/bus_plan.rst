@@ -89,7 +89,7 @@ station or of the write-data select.
      - 256
      - east pins
      - bank ``wd_in`` pins of all lanes
-     - launch register, skid when refused
+     - two-entry launch queue
      - M6/M7
      - 10 + 350 + 115
    * - retire
@@ -186,7 +186,7 @@ The farthest bank read is from a south-row bank of an outer column, 143.1 um
 across and 101.2 um up to the middle of the spine. The bank write runs straight
 across the wing from the spine edge to the outer column, 114.7 um. Lane 6
 (slot 2) is the farthest write, 177.2 to 189.5 um above the return register and
-on the far side of the spine from its slot's pins. The launch register must
+on the far side of the spine from its slot's pins. The launch queue must
 cross 263.5 um of east wing and spine to reach the west selects.
 
 Track budget

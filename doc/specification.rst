@@ -91,7 +91,12 @@ which 15,719 are flops. A retry register in the scheduler, which keeps a
 refused warp's turn, brought that to 79,091 cells and 15,726 flops. The return
 register's decoded warp and group added 20 flops and replaced the 64-way
 selects from a binary warp number, which Yosys without ABC had built as long
-gate chains, and the count fell to 73,137 cells.
+gate chains, and the count fell to 73,137 cells. The first clock tree showed that the
+gates' enables came too late for the gates' own clock advance and setup, so
+every gate whose enable missed by less than 100 ps of margin now takes an
+early enable from registers, and the launch register and the issue skid
+became two-entry queues with their own pointers. That gave the frozen netlist
+of 75,174 cells and 15,750 flops.
 
 .. list-table::
    :header-rows: 1
@@ -117,10 +122,14 @@ gate chains, and the count fell to 73,137 cells.
      - 79,091
      - 15,726
      -
-   * - current RTL, ``LANES`` = 16
+   * - decoded return warp, ``LANES`` = 16
      - 73,137
      - 15,746
-     - the design as built
+     - first full layout pass
+   * - early gate enables, ``LANES`` = 16
+     - 75,174
+     - 15,750
+     - frozen RTL
 
 The statement of work asks for about 50,000 cells, and both lane counts are
 well above it. Twelve lanes would come nearer, but they leave the bank ports
@@ -347,17 +356,27 @@ that the synthesized cells with scan and the macros fill 46% of the core. The
 utilization is low because the crossbar is wire-bound.
 
 The macros take 25,492.8 um2 (sixteen banks of 1,556.1 um2, the lane map of
-361.2 um2 and the phase table of 234.1 um2). The plan's estimate of 9,500 um2
-of standard cells gave a core near 390 x 195 um. The current netlist with scan
-flops, taps and endcaps has 12,611.3 um2 of cells, so the core must hold
-38,104.1 um2 at 46%, which is 82,835 um2. With a 2:1 die and a 2.16 um core
-margin the core height ``h`` solves ``h (2h + 4.32) = 82,835``, which gives a
-die of 413.64 x 206.82 um (766 rows) and a core of 409.32 x 202.50 um at
-45.97%. ``make outline`` derives these figures again from a new netlist. For
-the current netlist (12,261.4 um2 of cells) it gives a die of 411.48 x 205.74
-um, one row and one site pair smaller. The block is still built on the
-413.64 x 206.82 um die, which the current netlist fills to 45.55%, within the
-floorplan check's tolerance of 2 points. The outline is not frozen yet.
+361.2 um2 and the phase table of 234.1 um2). The frozen netlist with scan
+flops, taps and endcaps has 12,319.0 um2 of cells, so the core must hold
+37,811.8 um2 at 46%, which is 82,199.6 um2. With a 2:1 die and a 2.16 um
+core margin the core height ``h`` solves ``h (2h + 4.32) = 82,199.6`` on the
+row and site grid, which gives the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 412.02 x 206.01 um (84,880 um2)
+   * - core
+     - 407.70 x 201.69 um (747 rows)
+   * - utilization of the core
+     - 45.98%
+
+``make outline`` derives these figures from the netlist. The first full
+layout pass was built on the earlier 413.64 x 206.82 um die of the netlist
+before the gate enables changed.
 
 Across the width, each wing holds three bank columns of 33.25 um, each with a
 16 um pin channel, which is 3 x 49.25 = 147.75 um. The spine runs from about

@@ -8,8 +8,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set flow_sdc constraints/flow.sdc
 
 # floorplan
-set die_width 413.64
-set die_height 206.82
+set die_width 412.02
+set die_height 206.01
 set core_margin 2.16
 set site asap7sc7p5t
 set target_utilization 46

@@ -53,9 +53,9 @@ segment "planner to crossbar" "positions and threads" {net {^load_(position|thre
 
 bus "issue"
 station "issue" "issue register" {^u_issue\.out_entry\[}
-station "issue" "issue skid" {^u_issue\.skid_(head|tail)\[}
-segment "issue" "crossbar to issue register and skid" {net {^beat_ray\[}} {through {reg {^u_issue\.(out_entry|skid_head|skid_tail)\[}} 2}
-segment "issue" "skid to issue register" {reg {^u_issue\.skid_(head|tail)\[}} {through {reg {^u_issue\.(out_entry|skid_head)\[}} 2}
+station "issue" "issue skid" {^u_issue\.entry(_warp)?\[}
+segment "issue" "crossbar to issue register and skid" {net {^beat_ray\[}} {through {reg {^u_issue\.(out_entry|entry|entry_warp)\[}} 2}
+segment "issue" "skid to issue register" {reg {^u_issue\.entry(_warp)?\[}} {through {reg {^u_issue\.out_entry\[}} 2}
 segment "issue" "issue register to north pins" {reg {^u_issue\.out_entry\[}} {port {^issue_(ray|warp|group|lane_valid|phase)\[}}
 
 bus "compaction write"
@@ -78,10 +78,9 @@ segment "return write" "return buffer to bank pins" {reg {^u_return\.gen_buffer\
   [list through $bank_write 6]
 
 bus "launch"
-station "launch" "launch register" {^u_launch\.head_data\[}
-station "launch" "launch skid" {^u_launch\.skid_data\[}
-segment "launch" "east pins to launch register and skid" {port {^launch_data\[}} any
-segment "launch" "launch register to bank pins" {reg {^u_launch\.head_data\[}} [list through $bank_write 6]
+station "launch" "launch queue" {^u_launch\.entry_data\[}
+segment "launch" "east pins to launch queue" {port {^launch_data\[}} any
+segment "launch" "launch queue to bank pins" {reg {^u_launch\.entry_data\[}} [list through $bank_write 6]
 
 bus "retire"
 station "retire" "retire queue" {^u_retire\.queue_head\[}
