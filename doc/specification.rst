@@ -142,6 +142,10 @@ stays at 16. The excess over the plan's estimate of 15,000 flops and 36,000
 other cells lies mainly in the crossbar's 1,024 16:1 multiplexers and the six
 sources of every bank's 256-bit write-data select.
 
+The RTL is frozen at commit f16ae98, with the outline of the Floorplan
+section. A later change to the RTL needs a reason from a report, a review
+finding or a failing test, given in its commit.
+
 Memories
 --------
 
