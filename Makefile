@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 ORFS_NETLIST := $(BUILD)/orfs/results/asap7/scampi_lsc/base/1_2_yosys.v
 
 .PHONY: all synth floorplan place report outline check-floorplan check-floorplan-cases early clean
-.PHONY: cts route final gds clock-report
+.PHONY: cts route final gds clock-report layout-picture
 
 all: place check-floorplan
 
@@ -93,6 +93,10 @@ gds: final
 	    env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=scampi_lsc -rd in_def=$(BUILD)/6_final.def \
 	    -rd in_files='$(CELL_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$(BUILD)/6_final.gds \
 	    -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py"
+
+# routed layout picture from the GDS
+layout-picture: gds
+	$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
 
 # insertion delay and skew of the tree at both corners
 clock-report: cts

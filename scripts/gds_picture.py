@@ -1,15 +1,15 @@
 # Picture of the routed layout from the GDS, run as: $PYTHON_EXE scripts/gds_picture.py GDS PNG
-# Metal layers M2 to M9 are drawn over the cell outlines; the memories are empty cells
-# of the stream, so they show as their outline only.
+# signal layers only, the upper drawn last; the memories are empty cells of the stream,
+# so they show as their outline
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 gds_path, picture_path = sys.argv[1:3]
-metals = {"M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
-colours = {"M2": 0x3060ff, "M3": 0x20a040, "M4": 0xd03030, "M5": 0xe0a000,
-           "M6": 0x9040c0, "M7": 0x00a0a0, "M8": 0x606060, "M9": 0x202020}
+metals = {"M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
+colours = {"M2": 0x9ab8ff, "M3": 0x8fd19e, "M4": 0xff8080, "M5": 0xffd060,
+           "M6": 0xc090f0, "M7": 0x40c8c8}
 
 layout = db.Layout()
 layout.read(gds_path)
@@ -29,8 +29,7 @@ for name, number in metals.items():
     node.name = name
     node.fill_color = colours[name]
     node.frame_color = colours[name]
-    node.dither_pattern = 1 if name in ("M8", "M9") else 0
-    node.transparent = True
+    node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
