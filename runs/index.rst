@@ -114,6 +114,38 @@ views, so every figure here is an estimate.
      - 0
      - 46,676 after two passes
      - 15,994
+   * - :doc:`cts-2`
+     - clock tree and repair, branch only
+     - -312.7
+     - -231.6
+     - -42.7 SS, -48.3 FF
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`cts-3`
+     - clock tree and repair
+     - -239.5
+     - -257.7
+     - +9.3 SS, +7.0 FF
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`placement-11`
+     - detailed placement
+     - -45.4
+     - -8.8
+     - +19.7
+     - not run
+     - not run
+     - 15,086
+   * - :doc:`cts-4`
+     - clock tree and repair
+     - -227.9
+     - -193.4
+     - +9.2 SS, +9.1 FF
+     - not run
+     - not run
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.
