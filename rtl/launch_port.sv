@@ -84,13 +84,13 @@ module launch_port (
   end
 
   // The entry under the write pointer is always free while launch_ready is
-  // high, so its gate needs only the handshake and not the grant.
+  // high, so it loads in every such cycle and launch_valid stays off the gate.
   for (genvar e = 0; e < 2; e++) begin : gen_entry
     logic entry_clk;
 
     clock_gate u_cg_entry (
       .clk       (clk),
-      .enable    (push & (write_pointer == 1'(e))),
+      .enable    (launch_ready & (write_pointer == 1'(e))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

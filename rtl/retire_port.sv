@@ -49,7 +49,6 @@ module retire_port (
   logic              skid_valid;
   logic              skid_valid_next;
   logic              out_enable;
-  logic              out_load;
   logic              out_clk;
   logic              skid_clk;
   logic              retire;
@@ -106,19 +105,21 @@ module retire_port (
     end
   end
 
-  // output register, loaded straight from retire_ready
+  // Output register, loaded straight from retire_ready. The port leaves too
+  // little of the cycle for a gate, so retire_ready selects a hold instead.
   assign out_enable = retire_ready | !retire_valid;
-  assign out_load = out_enable & (skid_valid | send);
 
   clock_gate u_cg_out (
     .clk       (clk),
-    .enable    (out_load),
+    .enable    (skid_valid | send),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_record <= skid_valid ? skid_record : record;
+    if (out_enable) begin
+      out_record <= skid_valid ? skid_record : record;
+    end
   end
 
   assign {retire_last, retire_warp, retire_thread, retire_hit} = out_record;
@@ -131,9 +132,10 @@ module retire_port (
     end
   end
 
+  // an empty skid loads on every send, and is read only once valid
   clock_gate u_cg_skid (
     .clk       (clk),
-    .enable    (send & !out_enable),
+    .enable    (send),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
@@ -145,9 +147,10 @@ module retire_port (
   // a transferred final record frees its warp slot
   assign retire = retire_valid & retire_ready;
 
+  // free_warp is read only behind free_valid, so the gate ignores retire_ready
   clock_gate u_cg_free (
     .clk       (clk),
-    .enable    (retire & retire_last),
+    .enable    (retire_valid & retire_last),
     .scan_en   (scan_en),
     .gated_clk (free_clk)
   );

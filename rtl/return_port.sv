@@ -99,9 +99,11 @@ module return_port (
     end
   end
 
+  // While ret_ready is set, the register's beat is done or moves to a free
+  // buffer entry in this cycle, so the data may load without ret_valid.
   clock_gate u_cg_register (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (ret_ready),
     .scan_en   (scan_en),
     .gated_clk (register_clk)
   );
