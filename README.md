@@ -88,7 +88,10 @@ timing figure is an estimate.
   (-227.9 ps), `launch_valid` (-226.2 ps), `ret_valid` (-107.4 ps) and
   `issue_ready` (-11.9 ps), because the ports' budgets leave a gate too little
   of the cycle (runs/cts-4). The first memory write input follows at
-  -133.5 ps.
+  -133.5 ps. Commit dd41325, the first change after the freeze with cts-4 as
+  its reason, takes the handshakes off the launch, return and retire gates.
+  Its bench, coverage, mutant and reset checks pass, but no tree has been
+  built on it, and the issue port's output gate (-11.9 ps) is unchanged.
 - Routing: route-1 was stopped after one repair pass with 46,676 markers,
   most of them beside the supply grid's M1-to-M9 via stacks and on M2 and M3
   pin access. The frozen design has not been routed. Its global route uses
