@@ -22,9 +22,9 @@ set cts_repair_tns 0
 set cts_setup_iterations 150
 
 # global routing
-# Route 1 left 117 markers per mm of wire on M2, 49 on M3, 24 on M6 and 22 on M4 after
-# its first pass, so the reductions follow that order.
-set routing_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.2 M7 0.1}
+# Reductions of 0.5 on M2 and 0.4 on M3 left 2,611 congested gcells after ten
+# extra iterations (route 2), so those of route 1 stand.
+set routing_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set congestion_iterations 15
 set antenna_iterations 5
 

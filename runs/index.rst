@@ -146,6 +146,14 @@ views, so every figure here is an estimate.
      - not run
      - not run
      - not recorded
+   * - :doc:`route-2`
+     - global route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2,611 congested gcells, not converged
+     - not run
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.
