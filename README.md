@@ -94,8 +94,8 @@ timing figure is an estimate.
   built on it, and the issue port's output gate (-11.9 ps) is unchanged.
 - Routing: route-1 was stopped after one repair pass with 46,676 markers,
   most of them beside the supply grid's M1-to-M9 via stacks and on M2 and M3
-  pin access. The frozen design has not been routed. Its global route uses
-  larger reductions on M2 and M3.
+  pin access. The frozen design has not been routed. A global route with
+  larger reductions on M2 and M3 did not converge (runs/route-2).
 - Static IR drop fails (VDD 6.4%, VSS 29.5%): the grid has no straps between
   the M1 rails and the M8 and M9 mesh, and its east end reaches no M9 strap.
 - Clock slew at the return register (146 ps) and port skew (93 ps) fail on
