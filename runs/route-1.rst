@@ -88,7 +88,8 @@ markers that the router's own count keeps apart. The routed database has
 2,683 mm of signal wire and 1.90 million vias, and the antenna check finds
 nothing. Fill took a minute and added 1,245,095 filler cells, and the GDS was
 streamed from the DEF with the memories as empty cells. That database and
-GDS are the ones that the first complete sign-off run judged.
+GDS are the ones that the first complete sign-off run judged. The gate-level
+scan flush passes on its final netlist, every chain of 984 flops.
 
 Sign-off
 --------

@@ -46,7 +46,7 @@ f16ae98) come from placement-11 and cts-4, with the stages of commit 108b85d.
 | size | about 50,000 cells | 75,174 synthesized (frozen RTL), 94,392 after hold repair | specification, Size; runs/cts-4 | open |
 | utilization | 46% | 45.98% floorplan on the frozen outline, 49.3% placed | specification, Floorplan; runs/placement-11 | met |
 | SLVT share | at most 28% of cells | 8.1% after the tree | runs/cts-4 | met |
-| scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 984, flush passes after the reorder | `make scan-shift` | met |
+| scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 984, flush passes on the route-1 final netlist and after the reorder | `make scan-shift` | met |
 | detailed route | no marker | 46,676 router markers after two passes | runs/route-1 | open |
 | DRC, LVS | SIGNOFF PASS | 3,763 judged DRC markers, 1,602 shorted nets | sign-off drc, lvs | open |
 | static IR drop | at most 3% per rail | VDD 6.4%, VSS 29.5% | sign-off ir | open |
