@@ -98,6 +98,14 @@ gds: final
 layout-picture: gds
 	$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
 
+# static drop of the grid on the placed database, at a uniform toggle rate near the workload's power
+GRID_ACTIVITY ?= 0.15
+
+.PHONY: grid-drop
+grid-drop: place
+	env GRID_ODB=$(BUILD)/3_place.odb GRID_ACTIVITY=$(GRID_ACTIVITY) BUILD_DIR=$(BUILD) \
+	  $(OPENROAD) scripts/grid_drop.tcl | tee $(BUILD)/reports/grid_drop.log
+
 # insertion delay and skew of the tree at both corners
 clock-report: cts
 	env CLOCK_ODB=$(BUILD)/4_cts.odb CORNER=slow $(OPENROAD) scripts/clock_report.tcl

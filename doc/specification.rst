@@ -426,13 +426,49 @@ first global route.
 Power grid
 ----------
 
-The grid uses M1 rails, M8 and M9 straps, and via stacks to the rails and to
-the banks' M4 supply pins. The block is fed over its M9 straps, which are its
-supply pins, in VDD and VSS pairs every 12.3 um. The M8 straps are 0.08 um
-wide and lie between rails, because wider M8 straps cover opposite-net rails
-and block the via stacks. Supplies stay
-on M8 and M9 so that M1 to M7 are left to signals. The static drop is held to
-3% per rail with 4 mW for each bank and 1.5 mW for each small macro.
+The grid uses M1 rails, M8 and M9 straps, and via stacks from each rail to the
+M9 straps above it and from the M9 straps to the banks' M4 supply pins.
+Supplies stay on M8 and M9 so that M1 to M7 are left to signals. The block is
+fed over its M9 straps, which are its supply pins and run the full core
+height in VDD and VSS pairs. The M8 straps are 0.08 um wide, lie between
+rails and tie the M9 straps together every 21.6 um. They cannot be wider,
+because a wider M8 strap covers a rail of the other net and blocks its stack.
+
+The static drop is held to 3% of 0.7 V (21 mV) per rail at the typical
+corner, with 4 mW for each bank and 1.5 mW for each small macro. Because the
+rails are only fed through the stacks, the strap pitch is set by the M1 rail
+and the stack. The values below are the sign-off extraction's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Resistance
+   * - M1 rail, 0.018 um at 1.27 ohm per square
+     - 70 ohm per um
+   * - stack from M1 to M9, two cuts at each level (V1 to V3 17.2 ohm, V4 and V5 11.8, V6 and V7 8.2, V8 6.3 per cut)
+     - 49 ohm
+
+A rail fed by stacks at both ends of a span ``P`` and drawing ``j`` per um drops
+``j * 70 * P * P / 8`` along the rail and ``j * 49 * P`` in a stack. The first
+sign-off run (route 1) drew 146 mW in the cells, which averages 1.4 uA per um
+of VDD rail. In 20 by 10 um tiles the spine reaches 3.5 uA per um, and the
+rows of port buffers along the south edge about 12 uA per um, where that run
+dropped 45 mV over a 17.7 um span. At 12 uA per um, a pitch of 8.2 um gives
+7.1 mV along the rail and 4.8 mV in the stacks, which is 12 mV, and leaves the
+rest of the 21 mV to hot spots and to the straps. The wings therefore have six
+pairs for every bank column pitch (49.25 / 6 = 8.2 um), with one pair down the
+middle of each pin channel, and the spine has an even pitch of no more than
+that between the innermost channels (8.0 um). Every rail segment reaches a
+stack at both of its ends. The memories' grid keeps a halo of 2.0 um inside
+the rows' cut of 2.16 um, so that the rail on the edge of a row beside a bank
+keeps its stacks. Each stack is two cuts wide (0.17 um), which costs about
+four tracks on each of M3, M5 and M7 at every strap.
+
+The grid is judged before routing with the flow's own drop analysis on the
+placed database (``make grid-drop``), with the cells at a uniform toggle rate
+that gives about the workload's power. Sign-off then measures the drop with
+the workload's own activity on the routed database.
 
 Threshold voltage
 -----------------

@@ -25,7 +25,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch
 
 # memories joined from the M9 straps down to their M4 supply bars
 define_pdn_grid -name memories -voltage_domains Core -macro -cells $macro_masters \
-  -orient {R0 MY} -halo [lrepeat 4 $macro_halo]
+  -orient {R0 MY} -halo [lrepeat 4 $memory_grid_halo]
 add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch $cut_pitch
 
 pdngen

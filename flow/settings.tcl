@@ -42,6 +42,8 @@ set east_west_layers {M4 M6}
 set rail_layer M1
 set strap_width 1.6
 set strap_pairs_per_column 4
+# the spine's edge rows hold the port buffers and draw the most current per rail
+set spine_strap_density 1.5
 set strap_spacing 1.6
 set rail_via_columns 2
 # thin M8 straps run between rails, where they block no stack down to a rail
@@ -51,6 +53,9 @@ set m8_offset [expr {10 * 0.54 + 0.135 - 0.04}]
 set m8_spacing [expr {5 * 0.54 - 0.08}]
 # the default via arrays break V6 and V8 spacing above M6
 set cut_pitch 0.114
+# the memories' grid halo stays inside the rows' cut, so that the rail on the row edge
+# beside a bank keeps its stacks
+set memory_grid_halo 2.0
 
 # scan
 set scan_chains 16

@@ -41,14 +41,13 @@ proc set_layers {} {
 }
 
 # centres of the M9 strap pairs: one down each bank pin channel and the rest evenly
-# between, continued at that step across the spine from each wing
+# between in the wings, and evenly at no more than the wings' pitch across the spine
 proc strap_pair_centres {} {
   global bank_master bank_channel strap_pairs_per_column strap_width strap_spacing
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set core_x1 [ord::dbu_to_microns [$core xMin]]
   set core_x2 [ord::dbu_to_microns [$core xMax]]
-  set middle [expr {($core_x1 + $core_x2) / 2.0}]
   set reach [expr {$strap_width + $strap_spacing / 2.0 + 0.5}]
   set west {}
   set east {}
@@ -63,16 +62,25 @@ proc strap_pair_centres {} {
   }
   set west [lsort -real -unique $west]
   set east [lsort -real -unique -decreasing $east]
+
+  # wings: a pair in each channel and evenly over the banks, out to both core edges
   set step [expr {([lindex $west 1] - [lindex $west 0]) / double($strap_pairs_per_column)}]
   set centres {}
   set x [expr {[lindex $west 0] - floor(([lindex $west 0] - $core_x1 - $reach) / $step) * $step}]
-  for {} {$x < $middle} {set x [expr {$x + $step}]} {
+  for {} {$x < [lindex $west end] + $step / 2.0} {set x [expr {$x + $step}]} {
     lappend centres $x
   }
-  set last [lindex $centres end]
   set x [expr {[lindex $east 0] + floor(($core_x2 - $reach - [lindex $east 0]) / $step) * $step}]
-  for {} {$x - $last > $step / 2.0} {set x [expr {$x - $step}]} {
+  for {} {$x > [lindex $east end] - $step / 2.0} {set x [expr {$x - $step}]} {
     lappend centres $x
+  }
+
+  # spine: evenly between the innermost channels, at no more than that step
+  set spine_x1 [lindex $west end]
+  set spine_x2 [lindex $east end]
+  set count [expr {int(ceil(($spine_x2 - $spine_x1) / $step))}]
+  for {set index 1} {$index < $count} {incr index} {
+    lappend centres [expr {$spine_x1 + $index * ($spine_x2 - $spine_x1) / $count}]
   }
   return [lsort -real $centres]
 }

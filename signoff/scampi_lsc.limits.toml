@@ -69,3 +69,8 @@ min = 4000
 [[goal]]
 figure = "bench_max_compaction_latency"
 max = 6
+
+# frozen outline: 412.02 x 206.01 um, which the frozen netlist gives at 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 84881
