@@ -41,9 +41,8 @@ set east_west_layers {M4 M6}
 # power grid
 set rail_layer M1
 set strap_width 1.6
-set strap_pairs_per_column 4
-# the spine's edge rows hold the port buffers and draw the most current per rail
-set spine_strap_density 1.5
+# pairs per bank column pitch, from the drop budget in the specification's power grid section
+set strap_pairs_per_column 6
 set strap_spacing 1.6
 set rail_via_columns 2
 # thin M8 straps run between rails, where they block no stack down to a rail
