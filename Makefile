@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 ORFS_NETLIST := $(BUILD)/orfs/results/asap7/scampi_lsc/base/1_2_yosys.v
 
 .PHONY: all synth floorplan place report outline check-floorplan check-floorplan-cases early clean
-.PHONY: cts route final gds clock-report layout-picture
+.PHONY: cts route eco final gds clock-report layout-picture
 
 all: place check-floorplan
 
@@ -49,7 +49,8 @@ $(eval $(call stage,cts,stage-detail_place,4_1_cts.odb,$(ROUTE_INPUTS)))
 $(eval $(call stage,cts_repair,stage-cts,4_cts.odb,$(ROUTE_INPUTS)))
 $(eval $(call stage,global_route,stage-cts_repair,5_1_grt.odb,$(ROUTE_INPUTS)))
 $(eval $(call stage,detail_route,stage-global_route,5_route.odb,$(ROUTE_INPUTS)))
-$(eval $(call stage,finish,stage-detail_route,6_final.odb,$(ROUTE_INPUTS)))
+$(eval $(call stage,eco,stage-detail_route,5_2_eco.odb,$(ROUTE_INPUTS)))
+$(eval $(call stage,finish,stage-eco,6_final.odb,$(ROUTE_INPUTS)))
 
 floorplan: stage-taps
 
@@ -75,6 +76,8 @@ bus-plan-cases: place
 cts: stage-cts_repair
 
 route: stage-detail_route
+
+eco: stage-eco
 
 final: stage-finish
 
@@ -114,6 +117,12 @@ clock-report: cts
 # die for the target utilization, to be copied into flow/settings.tcl when the netlist moves
 outline: floorplan
 	env FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/outline.tcl
+
+# cells, flops and area by unit, from the same synthesis with the units kept as modules
+.PHONY: size-table
+size-table: synth
+	env SIZE_OUT=$(BUILD)/size THREADS=$(THREADS) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' \
+	  scripts/size_table.sh $(BUILD)/1_synth.v
 
 check-floorplan: place
 	env FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb PLACED_ODB=$(BUILD)/3_place.odb \

@@ -16,7 +16,8 @@ source $constraints/interfaces.sdc
 source $constraints/derates.sdc
 
 # scan enable
-# scan_en is free here so that shift paths are repaired, but it only switches between
-# cycles of the 10 ns shift clock, so its paths get about the 5 ns that shift mode leaves.
+# scan_en is free here so that shift paths are repaired, but a test pattern switches it
+# only between cycles of the 10 ns test clock. Six functional cycles less the input
+# budget leave 4.89 ns, under the 5 ns of that clock with its 50% budget.
 set_multicycle_path -setup 6 -from [get_ports scan_en]
 set_multicycle_path -hold 5 -from [get_ports scan_en]

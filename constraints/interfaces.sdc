@@ -34,8 +34,9 @@ port_budget {scan_en test_mode scan_in* scan_out*} $test_budget
 
 # reset, west
 # rst_n is asynchronous and only clears the two synchroniser stages, which retime its
-# release. Its budget gives the arrival, and the bound of one period from the port
-# replaces recovery and removal, so the clear reaches both stages within a cycle.
+# release. Its budget gives the arrival, which counts from the mean register clock, about
+# half a period after the clock at the port. The bound of two periods from that edge
+# replaces recovery and removal and leaves the clear one period from its arrival.
 port_budget rst_n $test_budget
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

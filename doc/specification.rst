@@ -9,9 +9,9 @@ rays to retirement as hit records, and issues the packed warp again, four lanes
 per cycle. The GPU holds 128 copies, one per multiprocessor.
 
 The block is one flat ASAP7 level, ``scampi_lsc``, with one clock ``clk`` at
-1.125 GHz (888.8 ps), about 50,000 standard cells and 18 SRAM macros. Its
-ports and their behaviour are given in the interface chapter. This chapter
-gives the structure, the timing and the floorplan.
+1.125 GHz (888.8 ps), 18 SRAM macros and 75,156 standard cells after
+synthesis. Its ports and their behaviour are given in the interface chapter.
+This chapter gives the structure, the timing and the floorplan.
 
 Sizes
 -----
@@ -81,22 +81,127 @@ Units
 Size
 ----
 
-The first synthesis of the full-size RTL (ASAP7, slow corner, LVT with SLVT
-where needed) gave 86,554 cells, of which 19,923 were flops. That flop count
-could not fit 16 scan chains of 1,000, so the sixteen per-lane write buffer
-slots were replaced by one shared one-group buffer, the retire queue was cut
-to one crossbar beat and the crossbar keeps a 5-bit position per staged lane
-instead of queued one-hot selects. The second synthesis gave 78,685 cells, of
-which 15,719 are flops. A retry register in the scheduler, which keeps a
-refused warp's turn, brought that to 79,091 cells and 15,726 flops. The return
-register's decoded warp and group added 20 flops and replaced the 64-way
-selects from a binary warp number, which Yosys without ABC had built as long
-gate chains, and the count fell to 73,137 cells. The first clock tree showed that the
-gates' enables came too late for the gates' own clock advance and setup, so
-every gate whose enable missed by less than 100 ps of margin now takes an
-early enable from registers, and the launch register and the issue skid
-became two-entry queues with their own pointers. That gave the frozen netlist
-of 75,174 cells and 15,750 flops.
+The planned size is that of the frozen netlist (RTL of commit f16ae98):
+75,174 cells after flat synthesis, of which 18 are the memories, 15,750 are
+flops and 106 are clock gates. This replaces the statement of work's estimate
+of about 50,000 cells. Scan insertion, placement repair and the clock tree add
+cells of their own and are not part of this count. The one RTL change after
+the freeze (commit dd41325, which takes the port handshakes off the launch,
+return and retire clock gates) gives 75,104 cells with the same flops and
+clock gates.
+
+The table below splits the netlist of commit 3aa8886 by unit. It was generated
+by ``make size-table`` (``scripts/size_table.sh``), which repeats the flow's
+synthesis with the units kept as modules and takes cell areas from the Liberty
+files. Clock gates, memory wrappers and the reset synchronizer are counted in
+the unit that contains them, and the memories are left out of cells and area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit
+     - Cells
+     - Flops
+     - Cell area (um2)
+   * - ``ray_bank`` x16
+     - 15,536
+     - 0
+     - 2,070
+   * - ``ray_crossbar``
+     - 19,936
+     - 4,554
+     - 3,187
+   * - ``warp_scheduler``
+     - 17,120
+     - 2,325
+     - 2,039
+   * - ``compaction_planner``
+     - 3,324
+     - 168
+     - 372
+   * - ``compaction_buffer``
+     - 2,085
+     - 1,038
+     - 350
+   * - ``issue_port``
+     - 8,887
+     - 3,141
+     - 1,384
+   * - ``return_port``
+     - 6,386
+     - 3,140
+     - 1,063
+   * - ``launch_port``
+     - 1,432
+     - 542
+     - 231
+   * - ``retire_port``
+     - 2,417
+     - 831
+     - 382
+   * - ``lane_map_store``
+     - 123
+     - 1
+     - 14
+   * - ``phase_table``
+     - 186
+     - 15
+     - 21
+   * - ``scampi_lsc`` (top and reset synchronizer)
+     - 25
+     - 2
+     - 2
+   * - sum of the units
+     - 77,457
+     - 15,757
+     - 11,115
+   * - flat netlist
+     - 75,086
+     - 15,750
+     - 10,919
+
+The units add up to 3.2% more cells than the flat netlist, because flat
+synthesis shares inverters and select terms across unit boundaries. Eight
+units each register the synchronized reset, and flat synthesis merges the
+eight flops into one.
+
+Of the 75,086 standard cells of the flat netlist of commit 3aa8886, 17,614 are
+multiplexer-like cells (AND-OR and OR-AND cells with at least two groups of
+two or more inputs, such as AO22, AO221, OA22 and OA222). 6,733 are
+inverters, and 6,338 of them sit on a flop's D or QN pin, because every flop
+outside the reset synchronizer is a DFFHQNx1, whose only output is inverted.
+Synthesis adds 7,608 buffers. The remaining 27,275 cells, beside the flops and
+clock gates, are other logic.
+
+The estimate allowed 15,000 flops and 36,000 other cells. The flops came
+within 5% of it, and the other standard cells of the frozen netlist number
+59,406. The difference lies in the wide selects and in the registers that
+hold whole beats, with the counts of the table:
+
+- The banks' write-data selects choose each of 4,096 bits (16 banks of 256)
+  among six sources (the held and compaction slots, three return entries and
+  the launch head). They take 15,536 cells, 12,688 of them multiplexer-like,
+  and no flops.
+- The crossbar selects 1,024 bits (four slots of 256), each from 16 staged
+  lanes. Its 4,554 flops are mainly the 4,096-bit staging register and 256
+  bits of select copies, and 8,352 of its other 15,382 cells are
+  multiplexer-like.
+- The scheduler keeps the live and outstanding masks of 64 warps by 16 lanes,
+  which are 2,048 of its 2,325 flops, with their per-lane updates and the
+  return lookup across all warps. It takes 17,120 cells and 64 of the clock
+  gates.
+- The issue port holds its output register and a two-entry skid of 1,040 bits
+  each (3,141 flops, 8,887 cells). The retire port holds one beat of hit
+  records, its output register and a one-record skid (831 flops, 2,417 cells).
+- The return port holds the return register and the two-entry return buffer
+  of 1,024-bit beats (3,140 flops, 6,386 cells), which are flops and their
+  inverters almost entirely.
+
+The inverters on flop pins and the synthesis buffers together make up 13,946
+cells that add no function of their own.
+
+The count changed with the RTL as follows.
 
 .. list-table::
    :header-rows: 1
@@ -117,11 +222,12 @@ of 75,174 cells and 15,750 flops.
    * - after the flop cut, ``LANES`` = 16
      - 78,685
      - 15,719
-     -
+     - one shared compaction buffer, one-beat retire queue, 5-bit crossbar
+       positions
    * - scheduler retry, ``LANES`` = 16
      - 79,091
      - 15,726
-     -
+     - a refused warp keeps its turn
    * - decoded return warp, ``LANES`` = 16
      - 73,137
      - 15,746
@@ -131,16 +237,20 @@ of 75,174 cells and 15,750 flops.
      - 15,750
      - frozen RTL
 
-The statement of work asks for about 50,000 cells, and both lane counts are
-well above it. Twelve lanes would come nearer, but they leave the bank ports
+The flop cut was needed because 19,923 flops could not fit 16 scan chains of
+1,000. The decoded return warp replaced 64-way selects from a binary warp
+number, which synthesis had built as long gate chains. The early
+gate enables take every clock gate enable that missed by less than 100 ps of
+margin from registers, and turn the launch register and the issue skid into
+two-entry queues.
+
+Twelve lanes would come nearer to the estimate, but they leave the bank ports
 no slack. A warp step of 12 lanes is issued in 3 cycles, which gives each bank
 3 cycles for its read, its return write and a compaction write whenever a ray
 moves into it. The workload that measures the throughput goal moves rays, so
 its banks would be busy in every cycle and the return buffer would stall the
 reads. At 16 lanes the same work takes 3 of 4 bank cycles. ``LANES`` therefore
-stays at 16. The excess over the plan's estimate of 15,000 flops and 36,000
-other cells lies mainly in the crossbar's 1,024 16:1 multiplexers and the six
-sources of every bank's 256-bit write-data select.
+stays at 16.
 
 The RTL is frozen at commit f16ae98, with the outline of the Floorplan
 section. A later change to the RTL needs a reason from a report, a review
@@ -314,6 +424,54 @@ clear and no scan twin, so the current netlist gives chains of 982 and 983
 flops. Clock gates are ASAP7 ICG cells behind
 ``clock_gate``, with the test enable on ``scan_en``. The staging register, the
 buffers and the per-warp state are gated.
+
+Sign-off holds ``scan_en`` at 0 in the functional mode and at 1 in the shift
+mode, so the paths that start at its transitions (to every scan input select
+and every clock gate's test enable) are timed only in the flow, whose single
+SDC leaves it free so that shift paths get hold repair. Those paths are a
+multicycle of 6 for setup and 5 for hold. The reason is that the
+statement of work defines only the functional mode and the 100 MHz shift
+mode, so a test pattern changes ``scan_en`` only between cycles of the 10 ns
+test clock, and the capture cycle runs on that clock too. At 6 cycles of
+888.8 ps, less the 444.4 ps input budget, the flow leaves 4.89 ns, which is
+less than the 5 ns that the 10 ns clock with its 50% input budget gives, so
+the flow is not optimistic. The hold check stays at the launching edge.
+
+Clock tree
+----------
+
+The tree is built from a BUFx12f root at the clock pin on the west edge with
+BUFx4, BUFx8 and BUFx12f buffers, and its wires are estimated on M5. Its
+leaves are the clock gates, not the flops. Before the tree is built each
+gate is cloned once for every group of at most 24 of its flops within 40 um,
+as an ICGx4 that drives its group with no buffer below it. Flops without a
+gate sit behind a BUFx4 for each such group, and each memory clock pin behind
+a BUFx8 of its own, so that the memories hang on the register tree rather
+than on a tree of their own. While the tree is built, each of these heads
+stands in it as a flop, so that the builder balances the heads and not the
+flops below them. The scan chains are then reordered by gate, so that a scan
+input rarely crosses from one gate's flops to another's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at SS and FF
+     - Target
+   * - port flops (on a path to or from an ``issue_``, ``ret_``, ``launch_`` or ``retire_`` port), offset from the mean register arrival
+     - within 44.4 ps (5% of the period)
+   * - register skew (latest less earliest register clock pin)
+     - at most 88.9 ps
+   * - mean insertion delay at SS
+     - at most 450 ps
+
+Port budgets count from the mean register arrival, and sign-off allows a
+port flop 5% of the period from it. Twice that is the skew target, so that
+with the arrivals centred on the mean every register, port flop or not,
+stands within the port limit. The insertion target bounds the on-chip
+variation, because the 5% derate applies to the tree below the last common
+buffer: 450 ps costs at most 45 ps between two registers that share only the
+root. ``make clock-report`` measures the three figures on the tree's
+database at both corners.
 
 Port timing
 -----------

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/corners.tcl
-load_stage 5_route.odb
+load_stage 5_2_eco.odb
 
 filler_placement $filler_cells
 global_connect

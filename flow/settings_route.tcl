@@ -1,4 +1,10 @@
 # clock tree
+# port flops within 5% of the period from the register mean, as sign-off measures them
+set clock_period_ps 888.8
+set port_skew_limit 0.05
+# register skew at every corner and mean insertion delay at the slow corner, in ps
+set register_skew_limit 88.9
+set insertion_limit 450
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -17,7 +23,7 @@ set clock_leaf_placeholder DFFHQNx1_ASAP7_75t_L
 # timing repair after the tree
 set hold_margin 10
 set cts_setup_margin 0
-# the worst path only, and a bounded effort: the bank-write miss waits for the RTL station
+# the worst path only, with a bounded effort; the rest is left to the ECO on routed parasitics
 set cts_repair_tns 0
 set cts_setup_iterations 150
 
@@ -34,6 +40,13 @@ set antenna_iterations 5
 # last pass's index). Routing closure must bring the markers down before more
 # passes are worth their time.
 set droute_end_iteration 1
+
+# ECO on the routed database, with extracted parasitics
+set eco_setup_margin 5
+set eco_repair_tns 100
+set eco_setup_iterations 200
+set eco_hold_margin 10
+set eco_droute_end_iteration 10
 
 # finishing
 # both flavours: a gap beside SLVT cells takes SLVT fill only (DPL-0050 otherwise)

@@ -154,6 +154,38 @@ views, so every figure here is an estimate.
      - 2,611 congested gcells, not converged
      - not run
      - not recorded
+   * - :doc:`placement-12`
+     - detailed placement
+     - -36.6
+     - -6.2
+     - +19.6
+     - not run
+     - not run
+     - 14,972
+   * - :doc:`placement-13`
+     - detailed placement, not taken
+     - -64.5
+     - -8.8
+     - +15.9
+     - not run
+     - not run
+     - 15,875
+   * - :doc:`placement-14`
+     - detailed placement
+     - -37.7
+     - -8.8
+     - +19.6
+     - not run
+     - not run
+     - 14,980
+   * - :doc:`cts-5`
+     - clock tree and repair
+     - -111.5
+     - -165.9
+     - +13.1 SS, +4.4 FF
+     - not run
+     - not run
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.

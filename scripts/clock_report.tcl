@@ -88,7 +88,50 @@ foreach master $macro_masters {
   }
 }
 
+# flops on the functional ports' paths, through buffers and inverters only, against
+# the mean of all registers
+proc port_flops_of {net direction} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [$net getITerms] {
+      set master [[$pin getInst] getMaster]
+      if {$direction eq "in" && ![$pin isInputSignal]} continue
+      if {$direction eq "out" && ![$pin isOutputSignal]} continue
+      if {[$master isSequential]} {
+        lappend found [$pin getInst]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach other [[$pin getInst] getITerms] {
+          if {$other ne $pin && [$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"
+              && (($direction eq "in") == [$other isOutputSignal])} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set port_flops {}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {![regexp {^(issue|ret|launch|retire)_} [$port getName]] || [$port getNet] eq "NULL"} continue
+  set direction [expr {[$port getIoType] eq "INPUT" ? "in" : "out"}]
+  foreach inst [port_flops_of [$port getNet] $direction] {
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {[llength $pin]} {
+      dict set port_flops [get_full_name $pin] [latency $pin]
+    }
+  }
+}
+
 set failures 0
+if {[dict size $port_flops] == 0} {
+  puts "FAIL  $corner: no flop on a port path"
+  incr failures
+}
 if {[llength [dict get $groups registers]] == 0} {
   puts "FAIL  $corner: no register clock pin with a clock arrival"
   incr failures
@@ -117,6 +160,42 @@ dict for {group entries} $groups {
   puts [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f  %s" $group [llength $sorted] $low \
     [expr {$sum / [llength $sorted]}] $high [expr {$high - $low}] [lindex $sorted end 1]]
 }
+
+# register skew, and insertion at the slow corner
+set sorted [lsort -real -index 0 [dict get $groups registers]]
+set skew [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}]
+puts [format "register skew %.1f ps against %.1f%s" $skew $register_skew_limit \
+  [expr {$skew > $register_skew_limit ? "  MISS" : ""}]]
+if {$corner eq "slow"} {
+  set sum 0.0
+  foreach entry $sorted {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  set insertion [expr {$sum / [llength $sorted]}]
+  puts [format "mean insertion %.1f ps against %.1f%s" $insertion $insertion_limit \
+    [expr {$insertion > $insertion_limit ? "  MISS" : ""}]]
+}
+
+# port flops may stand at most port_skew_limit of the period from the register mean
+set sum 0.0
+foreach entry [dict get $groups registers] {
+  set sum [expr {$sum + [lindex $entry 0]}]
+}
+set mean [expr {$sum / [llength [dict get $groups registers]]}]
+set limit [expr {$port_skew_limit * $clock_period_ps}]
+set early {}
+set late {}
+set outside 0
+dict for {pin value} $port_flops {
+  set offset [expr {$value - $mean}]
+  if {$early eq "" || $offset < [lindex $early 0]} { set early [list $offset $pin] }
+  if {$late eq "" || $offset > [lindex $late 0]} { set late [list $offset $pin] }
+  if {abs($offset) > $limit} { incr outside }
+}
+puts [format "%-10s %6d %8.1f %8s %8.1f %8s  %s" ports [dict size $port_flops] [lindex $early 0] \
+  "" [lindex $late 0] "" "offset from the register mean; latest [lindex $late 1]"]
+puts [format "port flops beyond +-%.1f ps of the mean: %d%s" $limit $outside \
+  [expr {$outside ? "  MISS" : ""}]]
 if {$failures} {
   exit 1
 }

@@ -1,0 +1,70 @@
+source [file dirname [info script]]/corners.tcl
+load_stage 5_route.odb
+
+# extracted parasitics at both corners; the kit has one set of rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+report_corners routed
+
+# each net's pins and their places, to find the nets that the repairs touch
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set places {}
+    foreach pin [$net getITerms] {
+      lappend places [[$pin getInst] getName] [[$pin getMTerm] getName] [[$pin getInst] getLocation]
+    }
+    dict set pins [$net getName] $places
+  }
+  return $pins
+}
+set before [net_pins]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns \
+  -max_iterations $eco_setup_iterations -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+detailed_placement -max_displacement $detail_max_displacement
+check_placement -verbose
+
+# new nets and nets whose pins changed or moved lose their wires and are routed again
+set after [net_pins]
+set touched 0
+dict for {name places} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+  set net [[ord::get_db_block] findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental
+
+detailed_route -droute_end_iter $eco_droute_end_iteration -output_drc $build/reports/5_2_eco_drc.rpt \
+  -verbose 1
+set markers 0
+if {[file exists $build/reports/5_2_eco_drc.rpt]} {
+  set file [open $build/reports/5_2_eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts "eco detailed route: $markers DRC markers"
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_2_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_2_eco.spef
+}
+report_corners eco
+
+save_stage 5_2_eco.odb
