@@ -633,3 +633,39 @@ Threshold voltage
 
 LVT is the default threshold. SLVT is used only where timing needs it, on at
 most 28% of the cells.
+
+Verification
+------------
+
+The testbench checks every transfer against the reference model and asserts
+the hold-off bound of ``ret_ready`` in every run. Three mutants of the sign-off
+draw change nothing that a port can see, and they stay open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Place
+     - Change
+   * - ``compaction_buffer``, slot 0
+     - one bit of the held ray inverted
+   * - ``warp_scheduler``, bank port 14
+     - the held group compare stuck true, so bank 14 also takes the held
+       group's slot 2
+   * - ``warp_scheduler``, warp 23
+     - the lane map select set to 1 instead of 0 at launch
+
+A compaction writes only lanes that it issues, and each of them stays
+outstanding until its return replaces the stored state. The warp is read again
+only when its step is complete, and a return can never leave an outstanding
+lane unwritten, so the data of a compaction write is never read. The first
+mutant changes only that data. The second also writes bank 14 of the same warp
+in the cycle after a read, with lane 14 either issued later in the same step or
+not live, and the bank cycle that it takes delays a return or launch write
+without breaking the hold-off bound.
+
+The lane map select only names which of a warp's two maps is current. A warp
+is compacted from the identity map after its launch, without a lane map read,
+and that compaction writes the other map and flips the select. Every later
+read therefore finds the map written last, whichever value the select started
+from, and no thread that leaves the block changes.

@@ -14,11 +14,12 @@ global_route -congestion_iterations $congestion_iterations \
 repair_antennas -iterations $antenna_iterations
 check_antennas -report_file $build/reports/5_1_grt_antennas.rpt
 
+# saved ahead of the timing report, which cannot run on a route that still overflows
+save_stage 5_1_grt.odb
+
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 report_corners routed
 report_checks -path_delay max -group_path_count 3 -scenes slow -digits 1
 report_checks -path_delay min -group_path_count 3 -scenes fast -digits 1
-
-save_stage 5_1_grt.odb

@@ -186,6 +186,14 @@ views, so every figure here is an estimate.
      - not run
      - not run
      - not recorded
+   * - :doc:`route-3`
+     - global route, stopped
+     - -111.5 (tree)
+     - -165.9 (tree)
+     - +13.1 SS, +4.4 FF (tree)
+     - 703 gcells after 30 extra iterations
+     - not run
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.

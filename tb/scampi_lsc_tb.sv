@@ -135,6 +135,11 @@ module scampi_lsc_tb;
   int     window_rays;
   bit     window_open;
 
+  // return hold-off, in edges
+  localparam int RETURN_HOLDOFF = 3;
+  int     return_hold;
+  int     return_hold_max;
+
   // helpers
   function automatic bit chance(int pct);
     return $urandom_range(99) < pct;
@@ -499,6 +504,7 @@ module scampi_lsc_tb;
       if (issue_valid || retire_valid || ret_ready || launch_ready)
         fail($sformatf("handshake high in reset: issue_valid %b retire_valid %b ret_ready %b launch_ready %b",
                        issue_valid, retire_valid, ret_ready, launch_ready));
+      return_hold = 0;
       return;
     end
     if (reset_phase == 2) begin
@@ -506,6 +512,13 @@ module scampi_lsc_tb;
         fail($sformatf("ret_ready %b launch_ready %b at edge B+3", ret_ready, launch_ready));
       reset_phase = 0;
       armed = 1;
+    end
+
+    if (armed && !at_a) begin
+      return_hold = ret_ready ? 0 : return_hold + 1;
+      if (return_hold > return_hold_max) return_hold_max = return_hold;
+      assert (return_hold <= RETURN_HOLDOFF)
+        else fail($sformatf("ret_ready low for %0d edges in a row", return_hold));
     end
 
     issue_fire  = issue_valid && issue_ready;
@@ -691,9 +704,9 @@ module scampi_lsc_tb;
       fail("run transferred nothing to check");
     aimed = junk_aims.sum();
     fewest = junk_aims.min()[0];
-    $display("test %s seed %0d: %0d cycles, %0d rays launched, %0d beats issued, %0d returns, %0d records, %0d configs, %0d junk returns (%0d aimed, at least %0d per lane), %0d slots discarded, %0d resets, longest wait %0d steps",
+    $display("test %s seed %0d: %0d cycles, %0d rays launched, %0d beats issued, %0d returns, %0d records, %0d configs, %0d junk returns (%0d aimed, at least %0d per lane), %0d slots discarded, %0d resets, longest wait %0d steps, longest return hold-off %0d edges",
              test_name, seed, edge_count, launches_accepted, beats_issued, returns_accepted, records_retired,
-             configs_accepted, junk_sent, aimed, fewest, model.discarded_slots, resets, model.wait_max);
+             configs_accepted, junk_sent, aimed, fewest, model.discarded_slots, resets, model.wait_max, return_hold_max);
     if (!failed) $display("BENCH PASS");
     $finish;
   endtask
@@ -988,6 +1001,8 @@ module scampi_lsc_tb;
     junk_aims = '{default: 0};
     window_rays = 0;
     window_open = 0;
+    return_hold = 0;
+    return_hold_max = 0;
     mixed_traffic();
     auto_launch = 0;
 
