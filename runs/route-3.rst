@@ -62,3 +62,42 @@ A trial that rebuilt the grid of route 1's pitch on tree 5's database, to
 separate the grid's share from the demand, stopped without result: pdngen on
 the placed database ran for 30 minutes in "Inserting grid: core" and was
 ended by its time-out.
+
+For comparison the same global route script was run on the database of
+clock tree 4 (RTL of commit f16ae98, route 1's grid of 12.3 um with its gap
+at the centre, 3,436 hold buffers). It converged within the first fifteen
+extra iterations, in 22 minutes:
+
+::
+
+   Total         11404273       4754024           41.69%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 3025733 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tree 4, route 1's grid
+     - Tree 5, new grid (route 3)
+   * - resources, M2 to M7
+     - 11,404,273
+     - 11,263,148 (-1.2%)
+   * - demand, M2 to M7
+     - 4,754,024
+     - 4,960,370 (+4.3%)
+   * - wire length (um)
+     - 3,025,733
+     - 3,220,045 (+6.4%)
+   * - congested gcells after 5 and 10 extra iterations
+     - 217, 36
+     - not kept, 705
+   * - overflow at the end
+     - 0
+     - 703
+
+The route that converges has both more capacity and less demand, so neither
+the grid nor the design change can be cleared from this pair alone. Before
+the next placement, the place of tree 5's 6.4% of extra wire is to be found,
+and the wings can go back to route 1's pitch, because there the straps over
+the banks cost M6 through the memories' stacks, while the spine keeps the
+finer pitch.
