@@ -113,7 +113,9 @@ timing figure is an estimate.
 - Global routing does not converge on the current design: 703 overflowed
   gcells after 30 extra iterations, in a column at x = 230 to 240 um in the
   south half of the spine and at the east wing's inner channel, with 7.3%
-  more demand and 2.2% less capacity than route-1 (runs/route-3). The design
+  more demand and 2.2% less capacity than route-1 (runs/route-3). The same
+  script converged on clock tree 4 with route-1's grid, so either change may
+  be the cause. The design
   has therefore not been detail-routed, and the ECO stage (`flow/eco.tcl`),
   whose extraction and report alone were run on route-1's database, where they
   matched sign-off, has not run its repairs. Route-1's 46,676 markers after
