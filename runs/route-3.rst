@@ -95,9 +95,13 @@ extra iterations, in 22 minutes:
      - 0
      - 703
 
-The route that converges has both more capacity and less demand, so neither
-the grid nor the design change can be cleared from this pair alone. Before
-the next placement, the place of tree 5's 6.4% of extra wire is to be found,
-and the wings can go back to route 1's pitch, because there the straps over
-the banks cost M6 through the memories' stacks, while the spine keeps the
-finer pitch.
+The placed wire does not explain the extra demand. The half-perimeter
+length of every signal net on the two tree databases differs by 1.2% only
+(2,411,475 um on tree 4, 2,441,098 um on tree 5), with the hold buffers'
+3,900 extra nets adding 26,500 um, while the global route's wire grew by
+6.4%. The rest is detour, which points at the grid: its capacity is only
+1.2% lower in total, but the loss sits in the stack columns, 32 of them
+across the spine at 8.0 um, which every horizontal wire crosses. The next
+route goes back to route 1's pitch in the wings, where the straps over the
+banks also cost M6 through the memories' stacks, and needs a spine grid
+whose stacks take less horizontal capacity for the same drop.
