@@ -54,7 +54,9 @@
       "+test=sparse +seed=7",
       "+test=contention +seed=8",
       "+test=stall +seed=9",
-      "+test=late +seed=10"
+      "+test=late +seed=10",
+      "+test=config +seed=18",
+      "+test=late +seed=23"
     ]
   },
   "spec": "doc/interface.rst",

@@ -356,6 +356,20 @@ write, launch write. The conditions are these.
 - A warp is complete, and may be read, only when every return slot and launch
   write of that warp has been stored in its bank.
 
+The scheduler chooses the warp of the next compaction by round robin over the
+complete warps, counting upward from the warp that was read last. A warp
+leaves the complete set when its attempt starts, and the planner requests its
+read one cycle later. A refused warp rejoins the set and is held in the retry
+register, which is served before any new candidate, so the warp keeps its
+turn. The candidate register loads in the cycle of the request, before a grant
+can move the pointer, and during a request it counts from the requesting warp.
+Counted from the previous read instead, the attempt after each grant, which is
+always refused and then read as the retry, would follow a second pointer, and
+a warp behind both pointers would wait for both to pass it (up to about twice
+63 compactions). With one pointer the reads go round the warps in a single
+order, and each other warp is compacted at most once ahead of a complete warp.
+A complete warp therefore waits for at most 63 other compactions.
+
 The grants for the four writes are computed without the read, and each bank's
 256-bit write-data select follows them directly. The read, which depends on
 the planner and the issue credits, gates only the bank's enable and address.

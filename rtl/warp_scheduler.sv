@@ -129,6 +129,7 @@ module warp_scheduler #(
   logic                        candidate_valid;
   logic [5:0]                  candidate_warp;
   logic [5:0]                  last_granted;
+  logic [5:0]                  pointer;
   logic                        retry_valid;
   logic [5:0]                  retry_warp;
   logic [WARPS-1:0]            above;
@@ -279,8 +280,12 @@ module warp_scheduler #(
   assign map_write_select = !map_select[map_write_warp];
 
   // round robin over complete warps. A warp leaves the set while it is
-  // attempted and rejoins it when the read is refused.
-  assign above = {{(WARPS-1){1'b1}}, 1'b0} << last_granted;
+  // attempted and rejoins it when the read is refused. The candidate loads
+  // before last_granted takes the attempt's grant, so it counts from the
+  // attempted warp, which keeps the retries and the attempts after each grant
+  // on one pointer.
+  assign pointer = attempt_valid ? attempt_warp : last_granted;
+  assign above = {{(WARPS-1){1'b1}}, 1'b0} << pointer;
   assign upper = complete & above;
   assign upper_first = first_set(upper);
   assign any_first = first_set(complete);
