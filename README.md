@@ -19,7 +19,9 @@ placement picture of run placement-5 is `doc/placement.png`.
 The design is **not signed off**. The first full pass reached a routed GDS,
 and the complete `signoff run` on it (both modes, SS, TT and FF) ends in
 SIGNOFF FAIL. Every miss of that run stands in `signoff/pending`. The RTL is
-frozen since that pass, with one change after the freeze (commit dd41325).
+frozen since that pass, with two changes after the freeze: commit dd41325
+for the gate enables and commit 1b4c896 for the scheduler's fairness, on
+which no placement or tree has been built yet.
 That design now has a supply grid derived from the drop budget, a clock tree
 built to the gates as leaves that meets the port-flop target, and an ECO
 stage in the flow. Its global route (route-3) still overflows, so it has not
@@ -100,6 +102,10 @@ timing figure is an estimate.
   (runs/cts-5).
 - The flow SDC's multicycle on `scan_en` has its proof in the specification
   (Clocks, modes and reset).
+- A complete warp waits for at most 63 other compactions: the scheduler's
+  round robin counted the attempt after each grant from the grant before it,
+  so with some seeds a warp waited for 71 to 73 (commit 1b4c896, with two of
+  those seeds now among the bench's runs).
 
 ## Open
 
@@ -140,12 +146,6 @@ timing figure is an estimate.
   map select at launch, which picks the other half of the lane map with the
   same result. The fourth, a read granted while the return buffer is full, is
   now killed by the bench's return hold-off bound (interface, Return).
-- With seeds outside the bench's twelve runs (config seed 18, late seeds 23,
-  24 and 26), the bench's check that no complete warp waits behind more than
-  64 other compactions fails at 71 to 73. A trace of seed 18 points at the
-  scheduler: the attempt after each grant is refused and becomes the retry,
-  so the round-robin pointer alternates between two sequences and a warp
-  behind both waits for both to pass it. The RTL is not changed yet.
 - The flat synthesis merges the eight per-unit registers of the synchronized
   reset into one flop (specification, Size), which drives every synchronous
   reset in the block.
