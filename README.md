@@ -31,10 +31,10 @@ been detail-routed.
 
 Routed and sign-off figures come from run route-1 and the complete sign-off
 run on it, made on commit 3cb80ae (RTL) with the stages of commit d92b73e;
-`runs/signoff.csv` holds its figures. Figures for the current RTL (commit
-dd41325) come from placement-14, cts-5 and route-3, made with the stages of
-commit 7992e25 (route-3 also with the global route script of the commit that
-records it).
+`runs/signoff.csv` holds its figures. Figures for the RTL of commit dd41325
+come from placement-14, cts-5 and route-3, made with the stages of commit
+7992e25 (route-3 also with the global route script of commit e63647e).
+Function figures (bench, coverage, mutants) are those of commit 1b4c896.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
