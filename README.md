@@ -33,7 +33,8 @@ Routed and sign-off figures come from run route-1 and the complete sign-off
 run on it, made on commit 3cb80ae (RTL) with the stages of commit d92b73e;
 `runs/signoff.csv` holds its figures. Figures for the RTL of commit dd41325
 come from placement-14, cts-5 and route-3, made with the stages of commit
-7992e25 (route-3 also with the global route script of commit e63647e).
+7992e25, and the global route of clock tree 4 beside route-3 with the
+script of commit e63647e.
 Function figures (bench, coverage, mutants) are those of commit 1b4c896.
 
 | Target | Specification | Measured | Where | State |
