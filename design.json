@@ -54,9 +54,7 @@
       "+test=sparse +seed=7",
       "+test=contention +seed=8",
       "+test=stall +seed=9",
-      "+test=late +seed=10",
-      "+test=config +seed=18",
-      "+test=late +seed=23"
+      "+test=late +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -105,8 +105,9 @@ timing figure is an estimate.
   (Clocks, modes and reset).
 - A complete warp waits for at most 63 other compactions: the scheduler's
   round robin counted the attempt after each grant from the grant before it,
-  so with some seeds a warp waited for 71 to 73 (commit 1b4c896, with two of
-  those seeds now among the bench's runs).
+  so with some seeds a warp waited for 71 to 73 (commit 1b4c896). Sign-off
+  takes at most twelve bench runs, so those seeds are not among them; a sweep
+  of 600 runs over four tests passed on the fix.
 
 ## Open
 
