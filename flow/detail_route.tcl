@@ -15,3 +15,8 @@ if {[file exists $build/reports/5_route_drc.rpt]} {
 puts "detailed route: $markers DRC markers"
 
 save_stage 5_route.odb
+
+# extraction drops the router's patches, so it follows the save
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef

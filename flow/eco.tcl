@@ -1,10 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 load_stage 5_route.odb
 
-# extracted parasitics at both corners; the kit has one set of rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
+# parasitics extracted after the route was saved; the kit has one set of rules
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route.spef
 }
@@ -26,13 +23,29 @@ proc net_pins {} {
   return $pins
 }
 set before [net_pins]
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns \
   -max_iterations $eco_setup_iterations -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+# only new and resized cells move, so that the rest keep their wires
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement -max_displacement $detail_max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # new nets and nets whose pins changed or moved lose their wires and are routed again
@@ -60,11 +73,12 @@ if {[file exists $build/reports/5_2_eco_drc.rpt]} {
 }
 puts "eco detailed route: $markers DRC markers"
 
+save_stage 5_2_eco.odb
+
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_2_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_2_eco.spef
 }
 report_corners eco
-
-save_stage 5_2_eco.odb
