@@ -457,14 +457,16 @@ Clock tree
 The tree is built from a BUFx12f root at the clock pin on the west edge with
 BUFx4, BUFx8 and BUFx12f buffers, and its wires are estimated on M5. Its
 leaves are the clock gates, not the flops. Before the tree is built each
-gate is cloned once for every group of at most 24 of its flops within 40 um,
+gate is cloned once for every group of at most 24 of its flops within 30 um,
 as an ICGx4 that drives its group with no buffer below it. Flops without a
 gate sit behind a BUFx4 for each such group, and each memory clock pin behind
 a BUFx8 of its own, so that the memories hang on the register tree rather
 than on a tree of their own. While the tree is built, each of these heads
 stands in it as a flop, so that the builder balances the heads and not the
-flops below them. The scan chains are then reordered by gate, so that a scan
-input rarely crosses from one gate's flops to another's.
+flops below them. The builder sizes its leaf buffers for the stand-in's
+clock pin (0.46 fF), while a gate's is 2.13 fF, so a leaf cluster holds at
+most 12 heads within 30 um. The scan chains are then reordered by gate, so
+that a scan input rarely crosses from one gate's flops to another's.
 
 .. list-table::
    :header-rows: 1
@@ -622,20 +624,26 @@ and the stack. The values below are the sign-off extraction's.
      - 49 ohm
 
 A rail fed by stacks at both ends of a span ``P`` and drawing ``j`` per um drops
-``j * 70 * P * P / 8`` along the rail and ``j * 49 * P`` in a stack. The first
-sign-off run (route 1) drew 146 mW in the cells, which averages 1.4 uA per um
-of VDD rail. In 20 by 10 um tiles the spine reaches 3.5 uA per um, and the
-rows of port buffers along the south edge about 12 uA per um, where that run
-dropped 45 mV over a 17.7 um span. At 12 uA per um, a pitch of 8.2 um gives
-7.1 mV along the rail and 4.8 mV in the stacks, which is 12 mV, and leaves the
-rest of the 21 mV to hot spots and to the straps. The wings therefore have six
-pairs for every bank column pitch (49.25 / 6 = 8.2 um), with one pair down the
-middle of each pin channel, and the spine has an even pitch of no more than
-that between the innermost channels (8.0 um). Every rail segment reaches a
-stack at both of its ends. The memories' grid keeps a halo of 2.0 um inside
-the rows' cut of 2.16 um, so that the rail on the edge of a row beside a bank
-keeps its stacks. Each stack is two cuts wide (0.17 um), which costs about
-four tracks on each of M3, M5 and M7 at every strap.
+``j * 70 * P * P / 8`` along the rail and ``j * 49 * P`` in a stack. The M9
+straps are the block's pins and are fed over their length, so the rails and
+stacks take the whole budget. The first sign-off run (route 1) drew 146 mW in
+the cells, which averages 1.4 uA per um of VDD rail. In 20 by 10 um tiles the
+spine reaches 3.5 uA per um, and the rows of port buffers along the south edge
+about 12 uA per um. At 12 uA per um the drop reaches 21 mV at a span of
+11.6 um, so the spine has an even pitch of at most 11.6 um between the
+innermost channels (11 pairs at 10.7 um). The wings carry banks, pin channels
+and repeaters, well under the spine's current, and have four pairs for every
+bank column pitch (49.25 / 4 = 12.3 um), with one pair down the middle of each
+pin channel. Every rail segment reaches a stack at both of its ends. The
+memories' grid keeps a halo of 2.0 um inside the rows' cut of 2.16 um, so that
+the rail on the edge of a row beside a bank keeps its stacks.
+
+Each stack is two cuts wide (0.17 um) and takes a horizontal track on M2, M4
+and M6 at every rail it meets, as well as about four vertical tracks on M3, M5
+and M7 at every strap. Six pairs per column pitch (8.2 um in the wings and
+8.0 um across the spine) left 703 overflowed gcells after global routing
+(route 3), most of them in columns across the spine. Four pairs in the wings and
+ten at 11.6 um across the spine left 23 on a comparable tree (route 4).
 
 The grid is judged before routing with the flow's own drop analysis on the
 placed database (``make grid-drop``), with the cells at a uniform toggle rate

@@ -154,6 +154,37 @@ proc heads_to_placeholders {root placeholder_master} {
 }
 
 proc placeholders_to_heads {pairs} {
+  # The tree builder has been seen to leave one stand-in unconnected (ODB-0440 on
+  # reconnecting it). Such a head takes the leaf net of the nearest connected stand-in.
+  set orphans {}
+  set leaves {}
+  foreach pair $pairs {
+    lassign $pair holder inst pin
+    set clock [$holder findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL"} {
+      lappend orphans $pair
+      continue
+    }
+    lappend leaves [list {*}[$holder getLocation] $net]
+  }
+  foreach pair $orphans {
+    lassign $pair holder inst pin
+    lassign [$holder getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf leaf_x leaf_y net
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    utl::warn FLW 33 "[$inst getName] was left off the tree and joins [$best getName]"
+    [$holder findITerm CLK] connect $best
+  }
+
   foreach pair $pairs {
     lassign $pair holder inst pin
     set clock [$holder findITerm CLK]

@@ -115,6 +115,23 @@ foreach inst [dict values $lanes] {
   create_blockage -region [list $x1 $y1 $x2 $y2] -max_density [expr {100 * $channel_density}]
 }
 
+# The spine macros block M1 to M4, so wires across the spine pass them on M6
+# alone, and their pins escape only through the strip in front of them (route
+# 4 overflowed there). That strip gets the pin channels' density limit.
+foreach inst [list $phase_table $lane_map] {
+  set box [$inst getBBox]
+  set y1 [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo}]
+  set y2 [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set x2 [expr {$x1 + $spine_macro_pin_strip}]
+  } else {
+    set x2 [ord::dbu_to_microns [$box xMin]]
+    set x1 [expr {$x2 - $spine_macro_pin_strip}]
+  }
+  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density [expr {100 * $channel_density}]
+}
+
 foreach inst [concat [dict values $lanes] $phase_table $lane_map] {
   set box [$inst getBBox]
   puts [format "%-28s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] \

@@ -31,6 +31,7 @@ set lane_map_master fakeram7_128x64
 set phase_table_master fakeregfile_64x64
 set spine_macro_y 48.6
 set channel_density 0.4
+set spine_macro_pin_strip 10
 set macro_halo 2.16
 
 # pins
@@ -42,7 +43,8 @@ set east_west_layers {M4 M6}
 set rail_layer M1
 set strap_width 1.6
 # pairs per bank column pitch, from the drop budget in the specification's power grid section
-set strap_pairs_per_column 6
+set strap_pairs_per_column 4
+set spine_strap_pitch 11.6
 set strap_spacing 1.6
 set rail_via_columns 2
 # thin M8 straps run between rails, where they block no stack down to a rail

@@ -8,8 +8,10 @@ set insertion_limit 450
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 24
-set clock_cluster_diameter 40
+# Each leaf is sized for stand-in flops (0.46 fF) that become gates (2.13 fF),
+# so a leaf cluster holds 12 gates at most (clock tree 6).
+set clock_cluster_size 12
+set clock_cluster_diameter 30
 # gates split into groups of at most this many flops within the cluster diameter,
 # each gate driving its group with no buffer below it
 set gate_clone_sinks 24
@@ -23,8 +25,7 @@ set clock_leaf_placeholder DFFHQNx1_ASAP7_75t_L
 # timing repair after the tree
 set hold_margin 10
 set cts_setup_margin 0
-# the worst path only, with a bounded effort; the rest is left to the ECO on routed parasitics
-set cts_repair_tns 0
+set cts_repair_tns 100
 set cts_setup_iterations 150
 
 # global routing

@@ -41,9 +41,9 @@ proc set_layers {} {
 }
 
 # centres of the M9 strap pairs: one down each bank pin channel and the rest evenly
-# between in the wings, and evenly at no more than the wings' pitch across the spine
+# between in the wings, and evenly across the spine at no more than either pitch
 proc strap_pair_centres {} {
-  global bank_master bank_channel strap_pairs_per_column strap_width strap_spacing
+  global bank_master bank_channel strap_pairs_per_column strap_width strap_spacing spine_strap_pitch
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set core_x1 [ord::dbu_to_microns [$core xMin]]
@@ -75,10 +75,10 @@ proc strap_pair_centres {} {
     lappend centres $x
   }
 
-  # spine: evenly between the innermost channels, at no more than that step
+  # spine: evenly between the innermost channels, at no more than its own pitch
   set spine_x1 [lindex $west end]
   set spine_x2 [lindex $east end]
-  set count [expr {int(ceil(($spine_x2 - $spine_x1) / $step))}]
+  set count [expr {int(ceil(($spine_x2 - $spine_x1) / min($step, $spine_strap_pitch)))}]
   for {set index 1} {$index < $count} {incr index} {
     lappend centres [expr {$spine_x1 + $index * ($spine_x2 - $spine_x1) / $count}]
   }

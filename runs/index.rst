@@ -194,6 +194,62 @@ views, so every figure here is an estimate.
      - 703 gcells after 30 extra iterations
      - not run
      - not recorded
+   * - :doc:`placement-15`
+     - detailed placement
+     - -141.2
+     - -100.0
+     - +19.6
+     - not run
+     - not run
+     - 15,106
+   * - :doc:`placement-16`
+     - detailed placement
+     - -76.7
+     - -30.3
+     - +19.7
+     - not run
+     - not run
+     - 15,053
+   * - :doc:`cts-6`
+     - clock tree and repair
+     - -174.3
+     - -349.5
+     - +11.0 SS, +9.9 FF
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`cts-6`
+     - clock tree 7 and repair
+     - -137.5
+     - -224.8
+     - +10.7 SS, +9.4 FF
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`cts-6`
+     - clock tree 8 and repair
+     - -129.1
+     - -214.6
+     - +10.3 SS, +9.6 FF
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`cts-9`
+     - clock tree 7, repair with a TNS target
+     - -139.4
+     - -77.2
+     - +10.7 SS, +9.4 FF
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`route-4`
+     - global route on tree 7, stopped
+     - -137.5 (tree)
+     - -224.8 (tree)
+     - +10.7 SS, +9.4 FF (tree)
+     - 23
+     - not run
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.
