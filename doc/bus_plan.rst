@@ -96,7 +96,7 @@ station or of the write-data select.
      - 512 to 128
      - slot multiplexers
      - east pins
-     - retire queue, output register, skid when stalled
+     - retire queue, two output entries
      - M6/M7
      - 60 + 310 + 10
    * - phase table
@@ -178,7 +178,7 @@ the Manhattan distance between anchors.
    * - launch pins and register, east edge
      - 413.6
      - 7.6 to 103.2
-   * - retire pins and output register, east edge
+   * - retire pins and output entries, east edge
      - 413.6
      - 113.1 to 204.3
 

@@ -100,9 +100,11 @@ The test names are runs of the top-level testbench (``+test=NAME``).
        cannot know on edge n whether beat A was taken, so it duplicates or
        drops a beat.
      - high
-     - ``issue_ready`` and ``retire_ready`` drive the enables of their output
-       registers directly, timed within the port budgets. Only the ready
-       passed inward is registered.
+     - ``issue_ready`` drives the enable of the issue output register
+       directly, timed within the port budget. ``retire_ready`` clears the
+       full flag of one of two retire output entries, which take turns at the
+       port, so no enable waits for it. Only the ready passed inward is
+       registered.
      - ``stall`` and ``random`` (ready toggled at random), and the
        ``issue_ready`` and ``retire_ready`` input paths at placement
    * - S3

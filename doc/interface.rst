@@ -116,9 +116,10 @@ Ports
      - 1
      - the warp's final record
 
-Every output is driven from a register. Outputs other than the valid bits are
-undefined while their valid is low, and the ray and phase fields of a slot are
-undefined while its ``lane_valid`` bit is low.
+Every output is driven from registered state. The retire outputs come from
+one of two output entries, chosen by a registered pointer. Outputs other than
+the valid bits are undefined while their valid is low, and the ray and phase
+fields of a slot are undefined while its ``lane_valid`` bit is low.
 
 Warps and lanes
 ---------------

@@ -392,7 +392,8 @@ The issue port holds three entries (the output register and a two-entry
 skid). The all-bank read is granted two edges before staging loads, and the
 warp in staging must be able to push its last two groups in that time without
 looking at ``issue_ready``. The retire queue holds one crossbar beat of up to
-four records, followed by the output register and a one-record skid.
+four records, followed by two output entries that are loaded and presented in
+turn.
 
 Clocks, modes and reset
 -----------------------
@@ -492,11 +493,16 @@ database at both corners.
 Port timing
 -----------
 
-Every output comes from a register and every input goes to a register, with
-no path from an input port to an output port. ``issue_ready`` and
-``retire_ready`` drive the enables of their port's output registers through
-clock gates, because a registered ready would decide one edge too late and
-either duplicate or drop a beat. Every other ready is registered before use.
+Every input goes to a register, with no path from an input port to an output
+port. Every output comes from a register, except the retire outputs, which
+are selected from the two retire output entries by a registered read pointer.
+``issue_ready`` drives the enable of the issue output register through its
+clock gate, because a registered ready would decide one edge too late and
+either duplicate or drop a beat. ``retire_ready`` reaches five flops: the full
+flags of the two retire output entries, the read pointer, the retire queue's
+space flag and ``free_valid``. An entry is loaded only while its full flag is
+clear, so its clock gate does not depend on ``retire_ready``. Every other
+ready is registered before use.
 
 .. list-table::
    :header-rows: 1

@@ -25,34 +25,33 @@ module retire_port (
   localparam int ENTRY = 1 + 4 + 6 + 16 + 512;
   localparam int RECORD = 1 + 6 + 4 + 128;
 
-  logic              reset_n;
-  logic [ENTRY-1:0]  push_entry;
-  logic [ENTRY-1:0]  queue_head;
-  logic              queue_valid;
-  logic              queue_valid_next;
-  logic              head_clk;
-  logic              head_last;
-  logic [3:0]        head_records;
-  logic [5:0]        head_warp;
-  logic [3:0][3:0]   head_thread;
-  logic [3:0][127:0] head_hit;
-  logic [1:0]        pointer;
-  logic [1:0]        pointer_next;
-  logic [3:0]        records_next;
-  logic              last_record;
-  logic              send;
-  logic              pop;
-  logic              pop_next;
-  logic [RECORD-1:0] record;
-  logic [RECORD-1:0] out_record;
-  logic [RECORD-1:0] skid_record;
-  logic              skid_valid;
-  logic              skid_valid_next;
-  logic              out_enable;
-  logic              out_clk;
-  logic              skid_clk;
-  logic              retire;
-  logic              free_clk;
+  logic                   reset_n;
+  logic [ENTRY-1:0]       push_entry;
+  logic [ENTRY-1:0]       queue_head;
+  logic                   queue_valid;
+  logic                   queue_valid_next;
+  logic                   head_clk;
+  logic                   head_last;
+  logic [3:0]             head_records;
+  logic [5:0]             head_warp;
+  logic [3:0][3:0]        head_thread;
+  logic [3:0][127:0]      head_hit;
+  logic [1:0]             pointer;
+  logic [1:0]             pointer_next;
+  logic [3:0]             records_next;
+  logic                   last_record;
+  logic                   send;
+  logic                   pop;
+  logic                   pop_next;
+  logic [RECORD-1:0]      record;
+  logic [1:0][RECORD-1:0] out_entry;
+  logic [1:0]             full;
+  logic [1:0]             full_next;
+  logic                   write_pointer;
+  logic                   write_pointer_next;
+  logic                   read_pointer;
+  logic                   retire;
+  logic                   free_clk;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_sync_n;
@@ -75,77 +74,72 @@ module retire_port (
 
   // records of an entry are packed from slot 0
   assign last_record = (head_records >> pointer) == 4'b0001;
-  assign send = queue_valid & !skid_valid;
+  assign send = queue_valid & !full[write_pointer];
   assign pop = send & last_record;
   assign record = {head_last & last_record, head_warp, head_thread[pointer], head_hit[pointer]};
 
   assign queue_valid_next = push | (queue_valid & !pop);
   assign pointer_next = (push | pop) ? 2'd0 : pointer + 2'(send);
-  assign skid_valid_next = skid_valid ? !out_enable : (send & !out_enable);
+
+  // two output entries, loaded and presented in turn
+  assign retire_valid = full[read_pointer];
+  assign retire = retire_valid & retire_ready;
+  assign write_pointer_next = write_pointer ^ send;
+
+  // An entry does not load on the edge that transfers it, to keep
+  // retire_ready off the entry gates. Both entries are full on such an edge,
+  // so the other one still presents a record in the next cycle.
+  for (genvar e = 0; e < 2; e++) begin : gen_entry
+    logic entry_clk;
+
+    clock_gate u_cg_entry (
+      .clk       (clk),
+      .enable    (send & (write_pointer == 1'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      out_entry[e] <= record;
+    end
+
+    assign full_next[e] = (send & (write_pointer == 1'(e))) | (full[e] & !(retire & (read_pointer == 1'(e))));
+  end
+
+  assign {retire_last, retire_warp, retire_thread, retire_hit} = out_entry[read_pointer];
 
   // space is also set for the edge that sends the last record, to keep one
-  // record per cycle across beats. Sends never wait for retire_ready (the
-  // skid takes a refused record), which lets that edge be predicted.
+  // record per cycle across beats. A send waits only for the entry under the
+  // write pointer, so that edge follows from the next full flags.
   assign records_next = push ? push_records : head_records;
-  assign pop_next = queue_valid_next & !skid_valid_next & ((records_next >> pointer_next) == 4'b0001);
+  assign pop_next = queue_valid_next & !full_next[write_pointer_next] & ((records_next >> pointer_next) == 4'b0001);
+
+  // the full flags are cleared with the other handshake registers
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      full <= 2'b00;
+    end else begin
+      full <= full_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       queue_valid <= 1'b0;
       pointer <= 2'd0;
       space <= 1'b1;
-      skid_valid <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       free_valid <= 1'b0;
     end else begin
       queue_valid <= queue_valid_next;
       pointer <= pointer_next;
       space <= !queue_valid_next | pop_next;
-      skid_valid <= skid_valid_next;
+      write_pointer <= write_pointer_next;
+      read_pointer <= read_pointer ^ retire;
       free_valid <= retire & retire_last;
     end
   end
-
-  // Output register, loaded straight from retire_ready. The port leaves too
-  // little of the cycle for a gate, so retire_ready selects a hold instead.
-  assign out_enable = retire_ready | !retire_valid;
-
-  clock_gate u_cg_out (
-    .clk       (clk),
-    .enable    (skid_valid | send),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    if (out_enable) begin
-      out_record <= skid_valid ? skid_record : record;
-    end
-  end
-
-  assign {retire_last, retire_warp, retire_thread, retire_hit} = out_record;
-
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      retire_valid <= 1'b0;
-    end else if (out_enable) begin
-      retire_valid <= skid_valid | send;
-    end
-  end
-
-  // an empty skid loads on every send, and is read only once valid
-  clock_gate u_cg_skid (
-    .clk       (clk),
-    .enable    (send),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_record <= record;
-  end
-
-  // a transferred final record frees its warp slot
-  assign retire = retire_valid & retire_ready;
 
   // free_warp is read only behind free_valid, so the gate ignores retire_ready
   clock_gate u_cg_free (
