@@ -64,7 +64,7 @@ Units
      - classification, segmented prefix, one-hot selects, next lane map
    * - ``ray_crossbar``
      - staging register in west and east halves, 16:1 selection for four
-       slots, replicated select copies
+       slots, replicated select copies, registered beat status
    * - ``ray_bank``
      - one per lane: bank wrapper and write-data select
    * - ``compaction_buffer``
@@ -323,7 +323,8 @@ that placed timing may call for.
        read at the warp's address
    * - E3
      - read data captured in the staging register; the prefix result loaded
-       into the select copies on the same edge
+       into the select copies and the status of group 0 registered on the
+       same edge
    * - E4
      - crossbar output for group 0 captured in the issue register, and
        written to its new lanes' banks
@@ -336,6 +337,40 @@ clock to output. The select copies load with the staging register, so both
 belong to one warp for all of its groups (review finding R1). Each one-hot
 select drives 256 multiplexer bits, so it is held in one copy per 64-bit slice
 and no select net has more than about 70 loads.
+
+The status of the current beat is registered beside the copies instead of
+being decoded from them, because the 16-lane ORs and the group compare would
+otherwise stand ahead of the banks' write-data selects. The status registers
+load on exactly the edges on which the copies load, and hold while the copies
+hold. On a load they are computed from the planner's selects, the group of its
+first beat and its leaf mask. On a shift they are computed from the selects of
+the next beat, the group behind the current one and the leaf mask in staging.
+Each register therefore equals the value that the copies, the beat queue and
+the leaf mask give for the current beat, from the first load on. Before that
+load the copies are undefined too, and no beat is pushed while the beat count
+is zero. In the table, ``k`` is a slot, ``4g+k`` a bank and ``G`` the group of
+the current beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Register
+     - Bits
+     - Set when
+   * - lanes
+     - 4
+     - slot ``k`` carries a ray
+   * - leaf
+     - 4
+     - the ray in slot ``k`` is a leaf ray
+   * - moved
+     - 4
+     - slot ``k`` carries a ray from a lane other than ``4G+k``
+   * - target
+     - ``LANES``
+     - bank ``4g+k`` is the new lane of a moved ray (``g`` equals ``G`` and
+       the moved bit of slot ``k`` is set)
 
 Bank ports
 ----------
@@ -371,7 +406,9 @@ order, and each other warp is compacted at most once ahead of a complete warp.
 A complete warp therefore waits for at most 63 other compactions.
 
 The grants for the four writes are computed without the read, and each bank's
-256-bit write-data select follows them directly. The read, which depends on
+256-bit write-data select follows them directly. A bank's compaction request
+is its target bit from the crossbar, qualified only by the issue push of the
+beat. The read, which depends on
 the planner and the issue credits, gates only the bank's enable and address.
 The return register asks for its banks with the beat's raw lane bits. Its
 warp's outstanding lanes are looked up in the same cycle, from a decoded copy
@@ -666,7 +703,7 @@ Verification
 ------------
 
 The testbench checks every transfer against the reference model and asserts
-the hold-off bound of ``ret_ready`` in every run. Three mutants of the sign-off
+the hold-off bound of ``ret_ready`` in every run. Four mutants of the sign-off
 draw change nothing that a port can see, and they stay open:
 
 .. list-table::
@@ -682,6 +719,9 @@ draw change nothing that a port can see, and they stay open:
        group's slot 2
    * - ``warp_scheduler``, warp 23
      - the lane map select set to 1 instead of 0 at launch
+   * - ``ray_crossbar``, moved register
+     - bit 0 inverted, which changes the slot 0 write of the compaction
+       write buffer and whether the buffer captures a beat
 
 A compaction writes only lanes that it issues, and each of them stays
 outstanding until its return replaces the stored state. The warp is read again
@@ -691,6 +731,15 @@ mutant changes only that data. The second also writes bank 14 of the same warp
 in the cycle after a read, with lane 14 either issued later in the same step or
 not live, and the bank cycle that it takes delays a return or launch write
 without breaking the hold-off bound.
+
+The compaction requests of the banks come from the target register, so the
+moved register only feeds the compaction write buffer. With its bit 0
+inverted, a beat that meets a read can lose the compaction write of a moved
+ray, which is never read, or the buffer writes slot 0 of the held group back
+to its own lane. That slot holds either the ray that the read has just
+returned from the same bank or no ray, and a slot without a ray belongs to a
+lane that is not live. Only the bank cycles change, which moves ``ret_ready``
+within the hold-off bound.
 
 The lane map select only names which of a warp's two maps is current. A warp
 is compacted from the identity map after its launch, without a lane map read,

@@ -33,6 +33,7 @@ module ray_crossbar #(
   output logic [3:0]                       beat_lanes,
   output logic [3:0]                       beat_leaf,
   output logic [3:0]                       beat_moved,
+  output logic [LANES-1:0]                 beat_target,
   output logic [3:0][255:0]                beat_ray,
   output logic [3:0][127:0]                beat_hit,
   output logic [3:0][3:0]                  beat_thread
@@ -64,6 +65,18 @@ module ray_crossbar #(
   logic                             hit_select;
   logic [LANES-1:0]                 leaf;
   logic [LANES-1:0][3:0]            thread;
+  logic [3:0][LANES-1:0]            status_select;
+  logic [1:0]                       status_group;
+  logic [LANES-1:0]                 status_leaf;
+  logic [3:0]                       lanes_next;
+  logic [3:0]                       leaf_next;
+  logic [3:0]                       moved_next;
+  logic [LANES-1:0]                 target_next;
+  logic                             status_clk;
+  logic [3:0]                       slot_lanes;
+  logic [3:0]                       slot_leaf;
+  logic [3:0]                       slot_moved;
+  logic [LANES-1:0]                 bank_target;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_sync_n;
@@ -220,11 +233,51 @@ module ray_crossbar #(
 
   assign staged_position = position;
 
+  // The lanes, leaf and moved bits of each slot and the compaction target of
+  // each bank are registered for the next beat, because the 16-lane ORs and
+  // the group compare are too slow ahead of the banks' write-data selects.
+  // They load from the values that the copies, the group queue and the leaf
+  // mask take on the same edge, and hold whenever the copies hold.
+  assign status_select = load ? load_select : select_next;
+  assign status_group = load ? load_group[0] : group_beat[1];
+  assign status_leaf = load ? load_leaf : leaf;
+
+  for (genvar k = 0; k < 4; k++) begin : gen_status
+    logic [GROUPS-1:0] own;
+
+    assign lanes_next[k] = |status_select[k];
+    assign leaf_next[k] = |(status_select[k] & status_leaf);
+
+    for (genvar g = 0; g < GROUPS; g++) begin : gen_own
+      assign own[g] = (status_group == 2'(g)) & status_select[k][4*g+k];
+    end
+
+    assign moved_next[k] = lanes_next[k] & !(|own);
+
+    for (genvar g = 0; g < GROUPS; g++) begin : gen_target
+      assign target_next[4*g+k] = (status_group == 2'(g)) & moved_next[k];
+    end
+  end
+
+  clock_gate u_cg_status (
+    .clk       (clk),
+    .enable    (slice_enable),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (select_enable) begin
+      slot_lanes <= lanes_next;
+      slot_leaf <= leaf_next;
+      slot_moved <= moved_next;
+      bank_target <= target_next;
+    end
+  end
+
   // lane selection, by halves
   for (genvar k = 0; k < 4; k++) begin : gen_slot
-    logic [3:0][LANES-1:0] status;
-    logic [GROUPS-1:0]     own;
-    logic [3:0]            slot_thread;
+    logic [3:0] slot_thread;
 
     for (genvar s = 0; s < 4; s++) begin : gen_slice
       logic [HALF-1:0][63:0] west_term;
@@ -249,25 +302,15 @@ module ray_crossbar #(
       assign beat_ray[k][64*s+63:64*s] = west | east;
     end
 
-    // status of the slot, each from its own select copy
-    assign status = {select_copy[3][k], select_copy[2][k], select_copy[1][k], select_copy[0][k]};
-    assign beat_lanes[k] = |status[0];
-    assign beat_leaf[k] = |(status[1] & leaf);
-
+    // thread of the slot, from its own select copy
     always_comb begin
       slot_thread = '0;
       for (int l = 0; l < LANES; l++) begin
-        slot_thread = slot_thread | ({4{status[2][l]}} & thread[l]);
+        slot_thread = slot_thread | ({4{select_copy[2][k][l]}} & thread[l]);
       end
     end
 
     assign beat_thread[k] = slot_thread;
-
-    for (genvar g = 0; g < GROUPS; g++) begin : gen_own
-      assign own[g] = (group_beat[0] == 2'(g)) & status[3][4*g+k];
-    end
-
-    assign beat_moved[k] = beat_lanes[k] & !(|own);
     assign beat_hit[k] = hit_select ? beat_ray[k][255:128] : beat_ray[k][127:0];
   end
 
@@ -278,5 +321,9 @@ module ray_crossbar #(
   assign retire_push = shift & retire_beat[0];
   assign beat_group = group_beat[0];
   assign beat_last = last_beat[0];
+  assign beat_lanes = slot_lanes;
+  assign beat_leaf = slot_leaf;
+  assign beat_moved = slot_moved;
+  assign beat_target = bank_target;
 
 endmodule

@@ -115,6 +115,7 @@ module scampi_lsc #(
   logic [3:0]              beat_lanes;
   logic [3:0]              beat_leaf;
   logic [3:0]              beat_moved;
+  logic [LANES-1:0]        beat_target;
   logic [3:0][255:0]       beat_ray;
   logic [3:0][127:0]       beat_hit;
   logic [3:0][3:0]         beat_thread;
@@ -267,8 +268,8 @@ module scampi_lsc #(
     .issue_entry_warp   (issue_entry_warp),
     .retire_space       (retire_space),
     .compact_valid      (issue_push),
-    .compact_group      (beat_group),
     .compact_moved      (beat_moved),
+    .compact_target     (beat_target),
     .start              (start),
     .start_warp         (start_warp),
     .start_fresh        (start_fresh),
@@ -356,6 +357,7 @@ module scampi_lsc #(
     .beat_lanes      (beat_lanes),
     .beat_leaf       (beat_leaf),
     .beat_moved      (beat_moved),
+    .beat_target     (beat_target),
     .beat_ray        (beat_ray),
     .beat_hit        (beat_hit),
     .beat_thread     (beat_thread)

@@ -47,8 +47,8 @@ module warp_scheduler #(
   input  logic [2:0][5:0]       issue_entry_warp,
   input  logic                  retire_space,
   input  logic                  compact_valid,
-  input  logic [1:0]            compact_group,
   input  logic [3:0]            compact_moved,
+  input  logic [LANES-1:0]      compact_target,
 
   // planner
   output logic                  start,
@@ -211,7 +211,7 @@ module warp_scheduler #(
     logic       idle;
 
     assign held_request = held_valid & (held_group == GROUP) & held_moved[SLOT];
-    assign compact_request = compact_valid & (compact_group == GROUP) & compact_moved[SLOT];
+    assign compact_request = compact_valid & compact_target[b];
     assign return_request[0] = (buffer_group[0] == GROUP) & buffer_slots[0][SLOT];
     assign return_request[1] = (buffer_group[1] == GROUP) & buffer_slots[1][SLOT];
     assign return_request[2] = return_valid & (return_group == GROUP) & return_lanes[SLOT];
