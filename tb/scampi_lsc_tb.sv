@@ -140,6 +140,11 @@ module scampi_lsc_tb;
   int     return_hold;
   int     return_hold_max;
 
+  // records of the open retire step, and steps of 16 records sent with retire_ready high
+  int     step_records;
+  bit     step_stalled;
+  int     full_steps;
+
   // helpers
   function automatic bit chance(int pct);
     return $urandom_range(99) < pct;
@@ -560,6 +565,15 @@ module scampi_lsc_tb;
       schedule_return(b);
     end
 
+    // Once a step's first record is out, its records follow one per edge while retire_ready is
+    // high. Edge A is skipped because retire_valid may already be low there.
+    if (model.open_retire >= 0 && !at_a) begin
+      if (!retire_ready) step_stalled = 1;
+      else if (!retire_valid)
+        fail($sformatf("retire_valid low with retire_ready high after %0d records of the step of warp %0d",
+                       step_records, model.open_retire));
+    end
+
     if (retire_fire) begin
       record_t r;
       int unsigned id = retire_hit[31:0];
@@ -567,8 +581,14 @@ module scampi_lsc_tb;
       r.warp = retire_warp;
       r.thread = retire_thread;
       r.last = retire_last;
+      if (model.open_retire < 0) begin
+        step_records = 0;
+        step_stalled = 0;
+      end
       message = model.check_retire(r, edge_count);
       if (message != "") fail(message);
+      step_records++;
+      if (model.open_retire < 0 && step_records == LANES && !step_stalled) full_steps++;
       if (!ledger.exists(id)) fail($sformatf("ray %h retired twice or never launched", id));
       else if (ledger[id] != {retire_warp, retire_thread})
         fail($sformatf("ray %h retired as warp %0d thread %0d, launched as warp %0d thread %0d",
@@ -704,8 +724,8 @@ module scampi_lsc_tb;
       fail("run transferred nothing to check");
     aimed = junk_aims.sum();
     fewest = junk_aims.min()[0];
-    $display("test %s seed %0d: %0d cycles, %0d rays launched, %0d beats issued, %0d returns, %0d records, %0d configs, %0d junk returns (%0d aimed, at least %0d per lane), %0d slots discarded, %0d resets, longest wait %0d steps, longest return hold-off %0d edges",
-             test_name, seed, edge_count, launches_accepted, beats_issued, returns_accepted, records_retired,
+    $display("test %s seed %0d: %0d cycles, %0d rays launched, %0d beats issued, %0d returns, %0d records (%0d steps of 16 at full rate), %0d configs, %0d junk returns (%0d aimed, at least %0d per lane), %0d slots discarded, %0d resets, longest wait %0d steps, longest return hold-off %0d edges",
+             test_name, seed, edge_count, launches_accepted, beats_issued, returns_accepted, records_retired, full_steps,
              configs_accepted, junk_sent, aimed, fewest, model.discarded_slots, resets, model.wait_max, return_hold_max);
     if (!failed) $display("BENCH PASS");
     $finish;
@@ -775,6 +795,11 @@ module scampi_lsc_tb;
     run(4096);
     window_open = 0;
     $display("FIGURE rays_per_kcycle %0d", window_rays * 1000 / (edge_count - start));
+
+    // every warp ends with a step of 16 done rays, sent across four retire beats
+    finish_all = 1;
+    wait_idle();
+    if (full_steps == 0) fail("no step of 16 records was retired with retire_ready high");
   endtask
 
   task automatic test_latency();
@@ -1003,6 +1028,9 @@ module scampi_lsc_tb;
     window_open = 0;
     return_hold = 0;
     return_hold_max = 0;
+    step_records = 0;
+    step_stalled = 0;
+    full_steps = 0;
     mixed_traffic();
     auto_launch = 0;
 
