@@ -348,8 +348,18 @@ the next beat, the group behind the current one and the leaf mask in staging.
 Each register therefore equals the value that the copies, the beat queue and
 the leaf mask give for the current beat, from the first load on. Before that
 load the copies are undefined too, and no beat is pushed while the beat count
-is zero. In the table, ``k`` is a slot, ``4g+k`` a bank and ``G`` the group of
-the current beat.
+is zero.
+
+The target register also includes the condition that the current beat is an
+issue beat, so that the beat count and the retire queue stay off the banks'
+selects as well. That term is computed from the count and retire bit that the
+beat queue takes on the same edge. These are the planner's count and first
+retire bit on a load, and the count less one and the second retire bit on a
+shift. Reset clears the beat count but not the copies or the retire queue, so
+reset also clears the target register, and its clock gate is open during
+reset. The target is therefore zero whenever the beat count is zero, including
+after reset and before the first load. In the table, ``k`` is a slot, ``4g+k``
+a bank and ``G`` the group of the current beat.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +379,9 @@ the current beat.
      - slot ``k`` carries a ray from a lane other than ``4G+k``
    * - target
      - ``LANES``
-     - bank ``4g+k`` is the new lane of a moved ray (``g`` equals ``G`` and
-       the moved bit of slot ``k`` is set)
+     - bank ``4g+k`` is the new lane of a moved ray in an issue beat (the
+       beat count is not zero, the current beat is not a retire beat, ``g``
+       equals ``G`` and the moved bit of slot ``k`` is set)
 
 Bank ports
 ----------
@@ -407,9 +418,10 @@ A complete warp therefore waits for at most 63 other compactions.
 
 The grants for the four writes are computed without the read, and each bank's
 256-bit write-data select follows them directly. A bank's compaction request
-is its target bit from the crossbar, qualified only by the issue push of the
-beat. The read, which depends on
-the planner and the issue credits, gates only the bank's enable and address.
+is its target bit from the crossbar, qualified only by the issue port's
+registered space for one beat (``space_one``), because the target already
+contains the rest of the issue push. The read, which depends on the planner
+and the issue credits, gates only the bank's enable and address.
 The return register asks for its banks with the beat's raw lane bits. Its
 warp's outstanding lanes are looked up in the same cycle, from a decoded copy
 of the warp and group captured with the beat, and gate only the enables. A

@@ -72,6 +72,8 @@ module ray_crossbar #(
   logic [3:0]                       leaf_next;
   logic [3:0]                       moved_next;
   logic [LANES-1:0]                 target_next;
+  logic                             issue_next;
+  logic                             status_enable;
   logic                             status_clk;
   logic [3:0]                       slot_lanes;
   logic [3:0]                       slot_leaf;
@@ -259,9 +261,17 @@ module ray_crossbar #(
     end
   end
 
+  // The target also carries the issue push without its credit, so that the
+  // beat count and the retire bit stay off the banks' write-data selects.
+  // It is taken from the count and retire bit of the next beat, and it is
+  // reset with the count, because a reset can clear the count while the
+  // copies hold.
+  assign issue_next = load ? (load_count != 3'd0) & !load_retire[0] : (count != 3'd1) & !retire_beat[1];
+  assign status_enable = slice_enable | !reset_n;
+
   clock_gate u_cg_status (
     .clk       (clk),
-    .enable    (slice_enable),
+    .enable    (status_enable),
     .scan_en   (scan_en),
     .gated_clk (status_clk)
   );
@@ -271,7 +281,14 @@ module ray_crossbar #(
       slot_lanes <= lanes_next;
       slot_leaf <= leaf_next;
       slot_moved <= moved_next;
-      bank_target <= target_next;
+    end
+  end
+
+  always_ff @(posedge status_clk) begin
+    if (!reset_n) begin
+      bank_target <= '0;
+    end else if (select_enable) begin
+      bank_target <= target_next & {LANES{issue_next}};
     end
   end
 

@@ -199,7 +199,8 @@ module warp_scheduler #(
   // bank ports: read, then compaction, return and launch writes. The return
   // register asks with its beat's raw lanes, because the outstanding lookup is
   // too late for the 256-bit select, and a slot that fails it loses its bank
-  // cycle without a write.
+  // cycle without a write. The crossbar's target is already cleared unless an
+  // issue beat is queued, so a compaction request needs only the issue space.
   for (genvar b = 0; b < LANES; b++) begin : gen_port
     localparam logic [1:0] GROUP = 2'(b / 4);
     localparam int SLOT = b % 4;
@@ -211,7 +212,7 @@ module warp_scheduler #(
     logic       idle;
 
     assign held_request = held_valid & (held_group == GROUP) & held_moved[SLOT];
-    assign compact_request = compact_valid & compact_target[b];
+    assign compact_request = issue_space_one & compact_target[b];
     assign return_request[0] = (buffer_group[0] == GROUP) & buffer_slots[0][SLOT];
     assign return_request[1] = (buffer_group[1] == GROUP) & buffer_slots[1][SLOT];
     assign return_request[2] = return_valid & (return_group == GROUP) & return_lanes[SLOT];
