@@ -250,6 +250,38 @@ views, so every figure here is an estimate.
      - 23
      - not run
      - not recorded
+   * - :doc:`placement-17`
+     - detailed placement
+     - -103.0
+     - -62.1
+     - +19.6
+     - not run
+     - not run
+     - 15,017
+   * - :doc:`placement-18`
+     - detailed placement
+     - -130.5
+     - -19.1
+     - +19.5
+     - not run
+     - not run
+     - 14,763
+   * - :doc:`cts-10`
+     - clock tree and repair
+     - -111.0
+     - -60.4
+     - +10.8 SS, +9.3 FF
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`route-5`
+     - global route on tree 10, stopped
+     - -111.0 (tree)
+     - -60.4 (tree)
+     - +10.8 SS, +9.3 FF (tree)
+     - 76
+     - not run
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.

@@ -18,49 +18,50 @@ placement picture of run placement-5 is `doc/placement.png`.
 
 The design is **not signed off**. The first full pass reached a routed GDS,
 and the complete `signoff run` on it (both modes, SS, TT and FF) ends in
-SIGNOFF FAIL. Every miss of that run stands in `signoff/pending`. The RTL is
-frozen since that pass, with two changes after the freeze: commit dd41325
-for the gate enables and commit 1b4c896 for the scheduler's fairness, on
-which no placement or tree has been built yet.
-That design now has a supply grid derived from the drop budget, a clock tree
-built to the gates as leaves that meets the port-flop target, and an ECO
-stage in the flow. Its global route (route-3) still overflows, so it has not
-been detail-routed.
+SIGNOFF FAIL. Every miss of that run stands in `signoff/pending`. The RTL was
+frozen after that pass, and four changes followed, each with a report or a
+failing test as its reason: the gate enables (commit dd41325), the
+scheduler's fairness (1b4c896), the retire port's two output entries
+(06d06f6), and the crossbar's registered beat status and bank targets
+(9134813, d0e36c1). The current design has a supply grid derived from the
+drop budget, a clock tree that meets its targets at both corners, and an ECO
+stage in the flow. It has not been detail-routed, because its global route
+still overflows (76 gcells, runs/route-5) and setup after the tree is
+-111 ps.
 
 ## Targets and results
 
 Routed and sign-off figures come from run route-1 and the complete sign-off
 run on it, made on commit 3cb80ae (RTL) with the stages of commit d92b73e;
-`runs/signoff.csv` holds its figures. Figures for the RTL of commit dd41325
-come from placement-14, cts-5 and route-3, made with the stages of commit
-7992e25, and the global route of clock tree 4 beside route-3 with the
-script of commit e63647e.
-Function figures (bench, coverage, mutants) are those of commit 1b4c896.
+`runs/signoff.csv` holds its figures. Figures for the current RTL (commit
+9134813) come from placement-18, cts-10 and route-5, made with the stages of
+commit 9bb4c5e. Function figures (bench, coverage, mutants) are those of
+commit 9b459fe.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
 | setup at SS, routed | no violation | -420 ps, 6,905 endpoints | sign-off, route-1 | open |
-| setup at SS after the tree | no violation | -111.5 ps, 5,309 endpoints | runs/cts-5 | open |
+| setup at SS after the tree | no violation | -111.0 ps, TNS -60.4 ns, 2,013 endpoints | runs/cts-10 | open |
 | hold at SS and FF, routed | no violation | -107 ps SS, -111 ps FF | sign-off, route-1 | open |
-| hold at SS and FF after the tree | no violation | +13.1 ps SS, +4.4 ps FF, 7,003 hold buffers | runs/cts-5 | met before routing |
-| placed setup at SS | within 5% of the period, ideal clocks | -37.7 ps, TNS -8.8 ns | runs/placement-14 | met |
+| hold at SS and FF after the tree | no violation | +10.8 ps SS, +9.3 ps FF, 7,421 hold buffers | runs/cts-10 | met before routing |
+| placed setup at SS | within 5% of the period, ideal clocks | -130.5 ps, TNS -19.1 ns | runs/placement-18 | open |
 | throughput | at least 4000 rays per 1000 cycles | 4000 | sign-off bench | met |
 | compaction latency | at most 6 cycles | 5 | sign-off bench | met |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off coverage | met |
-| mutants | sign-off's bars | 93.3% overall, 95% control, three survivors that no port can observe | sign-off mutants | met |
-| gate-level simulation, equivalence, RTL match | pass | pass | sign-off gatesim, equiv, rtl | met |
-| size | 75,174 cells after synthesis (frozen netlist) | 75,174 synthesized (frozen RTL), 75,104 at commit 3aa8886, 98,285 after the tree and hold repair | specification, Size; runs/cts-5 | met |
-| utilization | 46% | 45.98% floorplan on the frozen outline, 49.2% placed | specification, Floorplan; runs/placement-14 | met |
-| SLVT share | at most 28% of cells | 7.0% after the tree | runs/cts-5 | met |
+| mutants | sign-off's bars (85% overall, 70% control) | 90% overall, 95% control, four survivors that no port can observe | sign-off mutants | met |
+| gate-level simulation, equivalence, RTL match | pass | pass on route-1 | sign-off gatesim, equiv, rtl | met on route-1 |
+| size | 75,174 cells after synthesis (frozen netlist) | 75,174 synthesized (frozen RTL), 98,260 after the tree and hold repair | specification, Size; runs/cts-10 | met |
+| utilization | 46% | 45.98% floorplan on the frozen outline, 49.0% placed | specification, Floorplan; runs/placement-18 | met |
+| SLVT share | at most 28% of cells | 9.5% after the tree | runs/cts-10 | met |
 | scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 984, flush passes on the route-1 final netlist and after the reorder | `make scan-shift` | met |
-| global route | no overflow | 703 overflowed gcells | runs/route-3 | open |
-| clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | -44.1 to +34.3 ps, skew 93.6 ps SS and 67.5 ps FF, insertion 399.9 ps | runs/cts-5, `make clock-report` | open (skew at SS) |
+| global route | no overflow | 76 overflowed gcells after 15 extra iterations (23 on tree 7) | runs/route-5, route-4 | open |
+| clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | -32.6 to +30.2 ps, skew 72.2 ps SS and 50.8 ps FF, insertion 417.2 ps | runs/cts-10, `make clock-report` | met before routing |
 | detailed route | no marker | 46,676 router markers after two passes | runs/route-1 | open |
 | DRC, LVS | SIGNOFF PASS | 3,763 judged DRC markers, 1,602 shorted nets | sign-off drc, lvs | open |
-| static IR drop | at most 3% per rail | VDD 6.4%, VSS 29.5% (route-1); the new grid reads 3.25% in the flow's estimate at a uniform toggle rate | sign-off ir; runs/placement-14 | open |
-| clock slew and port skew | sign-off's bars | 146 ps slew, 93 ps port skew | sign-off clocks | open |
-| signal slew | Liberty's limit | 643 pins over at SS, worst 711 ps | sign-off electrical | open |
-| wing track use | within the tracks of each cut | at most 58.7% of M4 and M6 (routed) | doc/bus_plan.rst | met |
+| static IR drop | at most 3% per rail | VDD 6.4%, VSS 29.5% (route-1); the current grid reads 5.5% and 6.6% in the flow's estimate at a uniform toggle rate | sign-off ir; runs/placement-17 | open |
+| clock slew and port skew | sign-off's bars | 146 ps slew, 93 ps port skew | sign-off clocks, route-1 | open |
+| signal slew | Liberty's limit | 643 pins over at SS, worst 711 ps (route-1); 3 pins over after tree 10, worst 346.5 ps | sign-off electrical; runs/cts-10 | open |
+| wing track use | within the tracks of each cut | at most 58.7% of M4 and M6 (routed) | doc/bus_plan.rst | met on route-1 |
 | sign-off at both corners | SIGNOFF PASS | SIGNOFF FAIL | sign-off, route-1 | open |
 
 The memory timing rests on the macros' typical-only Liberty views, so every
@@ -71,8 +72,10 @@ timing figure is an estimate.
 - Specification, interface, integration notes and the design review table.
 - Reference model, RTL at full size (`LANES` = 16) and a self-checking
   testbench of twelve runs, with the throughput and latency goals met. Every
-  run asserts the hold-off bound of the return port (interface, Return).
-  Mutants and coverage run in CI and pass their bars.
+  run asserts the hold-off bound of the return port (interface, Return) and
+  that a step's retire records follow one per cycle while `retire_ready` is
+  high (interface, Retire). Mutants and coverage run in CI and pass their
+  bars.
 - RTL freeze at commit f16ae98 (specification, Size), with the outline of
   412.02 x 206.01 um that the frozen netlist gives at 46% (specification,
   Floorplan). Later RTL changes need a reason from a report, a review or a
@@ -85,69 +88,74 @@ timing figure is an estimate.
 - The clock tree is built to the clock gates as leaves: gates are cloned per
   group of at most 24 flops, memories and free-running flops sit behind
   buffers of their own, and scan chains are reordered by gate after the tree.
-  Register skew at SS fell from 220 to 137 ps and hold is met after repair
-  (runs/cts-3, cts-4).
+  Leaf clusters hold 12 heads, because the tree builder sizes leaves for the
+  stand-in flops while each gate's clock pin is 4.6 times their load. Every
+  clock tree target of the specification is met at both corners before
+  routing (runs/cts-6, cts-10).
+- Setup repair after the tree works on every failing endpoint: TNS fell from
+  -224.8 to -77.2 ns on the same tree (runs/cts-9).
+- `retire_ready` reaches five flops instead of the 140 of a hold select: the
+  retire port presents two output entries by a registered pointer (commit
+  06d06f6). The crossbar registers each slot's status and each bank's
+  compaction target beside its select copies, so the beat group no longer
+  reaches the bank write selects (commit 9134813). Both changes were checked
+  by the bench, coverage, mutants and a side-by-side simulation against the
+  previous RTL.
+- The supply grid is derived from the drop budget (specification, Power
+  grid): every rail segment reaches stacks at both ends, the east edge is
+  fed, and `make grid-drop` runs the flow's own drop analysis on the placed
+  database. Four strap pairs per bank column pitch, instead of six, took the
+  global route from 703 overflowed gcells to 23 (runs/route-4).
+- The ECO stage reads parasitics extracted after the routed database was
+  saved, because extraction drops the router's patches, and lets only new
+  and resized cells move.
 - The bus plan with lengths and track use measured on the routed database
   (doc/bus_plan.rst).
 - The planned size is the frozen netlist's 75,174 cells instead of the
   statement of work's estimate of 50,000, with a split by unit from `make
   size-table` (specification, Size).
-
-- The supply grid is derived from the drop budget (specification, Power
-  grid): every rail segment reaches stacks at both ends, the east edge is
-  fed, and `make grid-drop` runs the flow's own drop analysis on the placed
-  database.
-- The clock tree targets (port flops, skew, insertion) are derived in the
-  specification's clock tree section and measured by `make clock-report`.
-  Every port flop is within 44.4 ps of the register mean at both corners
-  (runs/cts-5).
 - The flow SDC's multicycle on `scan_en` has its proof in the specification
   (Clocks, modes and reset).
-- A complete warp waits for at most 63 other compactions: the scheduler's
-  round robin counted the attempt after each grant from the grant before it,
-  so with some seeds a warp waited for 71 to 73 (commit 1b4c896). Sign-off
-  takes at most twelve bench runs, so those seeds are not among them; a sweep
-  of 600 runs over four tests passed on the fix.
+- A complete warp waits for at most 63 other compactions (commit 1b4c896).
 
 ## Open
 
-- Setup after the tree is -111.5 ps at SS with 5,309 failing endpoints
-  (runs/cts-5): the retire output register's hold select from
-  `retire_ready` (-111.5 ps), the bank write inputs (-82.5 ps, 3,239
-  endpoints), per-warp scheduler state (-77.1 ps) and the crossbar's select
-  copies (-70.4 ps). Repair after the tree works on the worst path only.
-  No gate enable leads any more, and the issue port's output gate is
-  unchanged.
-- Global routing does not converge on the current design: 703 overflowed
-  gcells after 30 extra iterations, in a column at x = 230 to 240 um in the
-  south half of the spine and at the east wing's inner channel, with 7.3%
-  more demand and 2.2% less capacity than route-1 (runs/route-3). The same
-  script converged on clock tree 4 with route-1's grid, so either change may
-  be the cause. The design
-  has therefore not been detail-routed, and the ECO stage (`flow/eco.tcl`),
-  whose extraction and report alone were run on route-1's database, where they
-  matched sign-off, has not run its repairs. Route-1's 46,676 markers after
-  one repair pass were mostly pin access on M2 and M3 in the spine, where
-  cells stand at 50 to 59% of the row area with 12 to 14 signal pins per um2
-  (runs/placement-12). Holding the bank write selects beside their wings made
-  that worse (runs/placement-13).
+- Setup after the tree is -111.0 ps at SS with 2,013 failing endpoints
+  (runs/cts-10). By class: the retire outputs from the read pointer through
+  output multiplexers that stand between the spine and the east pins
+  (-136.8 ps in the project's listing), the planner's node count to the
+  crossbar copies and status registers (-101.0 ps), and the beat count to
+  the bank write selects through the issue push (-97.5 ps, 1,844 endpoints).
+  A region that held the retire entries beside their pins made global
+  placement diverge (runs/placement-18).
+- Global routing ends with 76 overflowed gcells on tree 10 (runs/route-5),
+  23 on tree 7 (runs/route-4) and 703 on the earlier grid (runs/route-3).
+  The rest sits where the row gap between the inner bank columns' banks
+  opens into the spine, which the phase table and the lane map close on M1
+  to M4. Moving them beside a bank has not been tried. The 7,421 hold
+  buffers of tree 10 add to the demand.
+- The design has therefore not been detail-routed, and the ECO stage has not
+  run its repairs. Route-1's 46,676 markers after one repair pass were mostly
+  pin access on M2 and M3 in the spine and beside the supply stacks.
 - Static IR drop fails on route-1 in sign-off (VDD 6.4%, VSS 29.5%, rails
-  without stacks beside the banks and an open east end). The new grid reads
-  3.25% in the flow's estimate, with the worst bins in the south half of the
-  spine; sign-off has not measured it.
-- Register skew at SS is 93.6 ps against 88.9 (runs/cts-5). Clock slew and
-  port skew failed on route-1's first tree in sign-off (146 ps, 93 ps), and
-  643 signal pins exceeded the slew limit on long spine wires. The rst_n
-  bound, which no layout could meet, is now two periods from the mean clock
-  (runs/cts-5); sign-off has not run with it.
+  without stacks beside the banks and an open east end). The current grid
+  reads 5.5% and 6.6% in the flow's estimate, with the worst pins in the
+  south half of the spine by the return port, and a closer spine pitch did
+  not lower it (runs/placement-17). Sign-off has not measured this grid.
+- Hold repair after the tree adds 7,421 buffers, most of them chains at the
+  return port's registers, whose inputs have a minimum delay of 0 from the
+  mean clock (runs/cts-10).
+- Clock slew and port skew failed on route-1's first tree in sign-off
+  (146 ps, 93 ps); the current tree meets the specification's targets before
+  routing. The rst_n bound is two periods from the mean clock; sign-off has
+  not run with it.
 - The bank write data runs up to 441.6 um against the 115 um planned, and
-  the launch queue reaches the banks over 763 um (doc/bus_plan.rst).
-- Three mutants survive, and no port can observe them (specification,
-  Verification). Two change only the compaction write-back, whose data is
-  never read before every lane's return overwrites it. One changes the lane
-  map select at launch, which picks the other half of the lane map with the
-  same result. The fourth, a read granted while the return buffer is full, is
-  now killed by the bench's return hold-off bound (interface, Return).
+  the launch queue reaches the banks over 763 um (doc/bus_plan.rst, route-1).
+- Four mutants survive, and no port can observe them (specification,
+  Verification). Three change only the compaction write-back or its buffer,
+  whose data is never read before every lane's return overwrites it. One
+  changes the lane map select at launch, which picks the other half of the
+  lane map with the same result.
 - The flat synthesis merges the eight per-unit registers of the synchronized
   reset into one flop (specification, Size), which drives every synchronous
   reset in the block.
