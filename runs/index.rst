@@ -282,6 +282,22 @@ views, so every figure here is an estimate.
      - 76
      - not run
      - not recorded
+   * - :doc:`placement-19`
+     - detailed placement
+     - -25.3
+     - -1.5
+     - +19.6
+     - not run
+     - not run
+     - 14,672
+   * - :doc:`cts-11`
+     - clock tree and repair
+     - -85.0
+     - -80.7
+     - +10.1 SS, +9.2 FF
+     - not run
+     - not run
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.

@@ -33,10 +33,11 @@ still overflows (76 gcells, runs/route-5) and setup after the tree is
 
 Routed and sign-off figures come from run route-1 and the complete sign-off
 run on it, made on commit 3cb80ae (RTL) with the stages of commit d92b73e;
-`runs/signoff.csv` holds its figures. Figures for the current RTL (commit
-9134813) come from placement-18, cts-10 and route-5, made with the stages of
-commit 9bb4c5e. Function figures (bench, coverage, mutants) are those of
-commit 9b459fe.
+`runs/signoff.csv` holds its figures. Placed figures for the current RTL
+(commit d0e36c1) come from placement-19. Tree and global-route figures come
+from cts-10 and route-5, on the RTL of commit 9134813, the change before it.
+All of these were made with the stages of commit 9bb4c5e. Function figures
+(bench, coverage, mutants) are those of commit d0e36c1.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
@@ -44,18 +45,18 @@ commit 9b459fe.
 | setup at SS after the tree | no violation | -111.0 ps, TNS -60.4 ns, 2,013 endpoints | runs/cts-10 | open |
 | hold at SS and FF, routed | no violation | -107 ps SS, -111 ps FF | sign-off, route-1 | open |
 | hold at SS and FF after the tree | no violation | +10.8 ps SS, +9.3 ps FF, 7,421 hold buffers | runs/cts-10 | met before routing |
-| placed setup at SS | within 5% of the period, ideal clocks | -130.5 ps, TNS -19.1 ns | runs/placement-18 | open |
+| placed setup at SS | within 5% of the period, ideal clocks | -25.3 ps, TNS -1.5 ns, 171 endpoints | runs/placement-19 | met |
 | throughput | at least 4000 rays per 1000 cycles | 4000 | sign-off bench | met |
 | compaction latency | at most 6 cycles | 5 | sign-off bench | met |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off coverage | met |
 | mutants | sign-off's bars (85% overall, 70% control) | 90% overall, 95% control, four survivors that no port can observe | sign-off mutants | met |
 | gate-level simulation, equivalence, RTL match | pass | pass on route-1 | sign-off gatesim, equiv, rtl | met on route-1 |
 | size | 75,174 cells after synthesis (frozen netlist) | 75,174 synthesized (frozen RTL), 98,260 after the tree and hold repair | specification, Size; runs/cts-10 | met |
-| utilization | 46% | 45.98% floorplan on the frozen outline, 49.0% placed | specification, Floorplan; runs/placement-18 | met |
+| utilization | 46% | 45.98% floorplan on the frozen outline, 48.8% placed | specification, Floorplan; runs/placement-19 | met |
 | SLVT share | at most 28% of cells | 9.5% after the tree | runs/cts-10 | met |
 | scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 984, flush passes on the route-1 final netlist and after the reorder | `make scan-shift` | met |
 | global route | no overflow | 76 overflowed gcells after 15 extra iterations (23 on tree 7) | runs/route-5, route-4 | open |
-| clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | -32.6 to +30.2 ps, skew 72.2 ps SS and 50.8 ps FF, insertion 417.2 ps | runs/cts-10, `make clock-report` | met before routing |
+| clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 10: -32.6 to +30.2 ps, skew 72.2 ps SS and 50.8 ps FF, insertion 417.2 ps; tree 11 (current RTL): -32.9 to +40.4 ps, skew 120.4 ps SS and 83.9 ps FF, insertion 406.0 ps | runs/cts-10, cts-11, `make clock-report` | open (skew at SS on tree 11) |
 | detailed route | no marker | 46,676 router markers after two passes | runs/route-1 | open |
 | DRC, LVS | SIGNOFF PASS | 3,763 judged DRC markers, 1,602 shorted nets | sign-off drc, lvs | open |
 | static IR drop | at most 3% per rail | VDD 6.4%, VSS 29.5% (route-1); the current grid reads 5.5% and 6.6% in the flow's estimate at a uniform toggle rate | sign-off ir; runs/placement-17 | open |
@@ -89,9 +90,9 @@ timing figure is an estimate.
   group of at most 24 flops, memories and free-running flops sit behind
   buffers of their own, and scan chains are reordered by gate after the tree.
   Leaf clusters hold 12 heads, because the tree builder sizes leaves for the
-  stand-in flops while each gate's clock pin is 4.6 times their load. Every
-  clock tree target of the specification is met at both corners before
-  routing (runs/cts-6, cts-10).
+  stand-in flops while each gate's clock pin is 4.6 times their load. Tree
+  10 met every clock tree target of the specification at both corners
+  (runs/cts-6, cts-10); tree 11 missed the skew at SS (runs/cts-11).
 - Setup repair after the tree works on every failing endpoint: TNS fell from
   -224.8 to -77.2 ns on the same tree (runs/cts-9).
 - `retire_ready` reaches five flops instead of the 140 of a hold select: the
@@ -121,13 +122,18 @@ timing figure is an estimate.
 ## Open
 
 - Setup after the tree is -111.0 ps at SS with 2,013 failing endpoints
-  (runs/cts-10). By class: the retire outputs from the read pointer through
-  output multiplexers that stand between the spine and the east pins
-  (-136.8 ps in the project's listing), the planner's node count to the
-  crossbar copies and status registers (-101.0 ps), and the beat count to
-  the bank write selects through the issue push (-97.5 ps, 1,844 endpoints).
-  A region that held the retire entries beside their pins made global
-  placement diverge (runs/placement-18).
+  (runs/cts-10, RTL of commit 9134813). By class: the retire outputs from
+  the read pointer through output multiplexers that stand between the spine
+  and the east pins (-136.8 ps in the project's listing), the planner's node
+  count to the crossbar copies and status registers (-101.0 ps), and the
+  beat count to the bank write selects (-97.5 ps, 1,844 endpoints). Commit
+  d0e36c1 takes the beat count off the bank writes, and its placement is at
+  -25.3 ps with 171 failing endpoints (runs/placement-19). Its tree ends at
+  -85.0 ps with TNS -80.7 ns and 3,296 endpoints, led by the launch port's
+  inputs, the planner's counts to the crossbar and the launch queue's read
+  pointer to the bank writes, and its register skew is 120.4 ps at SS
+  (runs/cts-11). A region that held the retire entries beside their pins made
+  global placement diverge (runs/placement-18).
 - Global routing ends with 76 overflowed gcells on tree 10 (runs/route-5),
   23 on tree 7 (runs/route-4) and 703 on the earlier grid (runs/route-3).
   The rest sits where the row gap between the inner bank columns' banks
