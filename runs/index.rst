@@ -298,6 +298,14 @@ views, so every figure here is an estimate.
      - not run
      - not run
      - not recorded
+   * - :doc:`route-6`
+     - global route on tree 11, stopped
+     - -85.0 (tree)
+     - -80.7 (tree)
+     - +10.1 SS, +9.2 FF (tree)
+     - 43
+     - not run
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.

@@ -26,36 +26,36 @@ scheduler's fairness (1b4c896), the retire port's two output entries
 (9134813, d0e36c1). The current design has a supply grid derived from the
 drop budget, a clock tree that meets its targets at both corners, and an ECO
 stage in the flow. It has not been detail-routed, because its global route
-still overflows (76 gcells, runs/route-5) and setup after the tree is
--111 ps.
+still overflows (43 gcells, runs/route-6) and setup after the tree is
+-85 ps.
 
 ## Targets and results
 
 Routed and sign-off figures come from run route-1 and the complete sign-off
 run on it, made on commit 3cb80ae (RTL) with the stages of commit d92b73e;
 `runs/signoff.csv` holds its figures. Placed figures for the current RTL
-(commit d0e36c1) come from placement-19. Tree and global-route figures come
-from cts-10 and route-5, on the RTL of commit 9134813, the change before it.
+(commit d0e36c1) come from placement-19, cts-11 and route-6, and those of
+the change before it (commit 9134813) from placement-18, cts-10 and route-5.
 All of these were made with the stages of commit 9bb4c5e. Function figures
 (bench, coverage, mutants) are those of commit d0e36c1.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
 | setup at SS, routed | no violation | -420 ps, 6,905 endpoints | sign-off, route-1 | open |
-| setup at SS after the tree | no violation | -111.0 ps, TNS -60.4 ns, 2,013 endpoints | runs/cts-10 | open |
+| setup at SS after the tree | no violation | -85.0 ps, TNS -80.7 ns, 3,296 endpoints (tree 11); -111.0 ps, TNS -60.4 ns on tree 10 | runs/cts-11, cts-10 | open |
 | hold at SS and FF, routed | no violation | -107 ps SS, -111 ps FF | sign-off, route-1 | open |
-| hold at SS and FF after the tree | no violation | +10.8 ps SS, +9.3 ps FF, 7,421 hold buffers | runs/cts-10 | met before routing |
+| hold at SS and FF after the tree | no violation | +10.1 ps SS, +9.2 ps FF, 7,211 hold buffers (tree 11) | runs/cts-11 | met before routing |
 | placed setup at SS | within 5% of the period, ideal clocks | -25.3 ps, TNS -1.5 ns, 171 endpoints | runs/placement-19 | met |
 | throughput | at least 4000 rays per 1000 cycles | 4000 | sign-off bench | met |
 | compaction latency | at most 6 cycles | 5 | sign-off bench | met |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off coverage | met |
 | mutants | sign-off's bars (85% overall, 70% control) | 90% overall, 95% control, four survivors that no port can observe | sign-off mutants | met |
 | gate-level simulation, equivalence, RTL match | pass | pass on route-1 | sign-off gatesim, equiv, rtl | met on route-1 |
-| size | 75,174 cells after synthesis (frozen netlist) | 75,174 synthesized (frozen RTL), 98,260 after the tree and hold repair | specification, Size; runs/cts-10 | met |
+| size | 75,174 cells after synthesis (frozen netlist) | 75,174 synthesized (frozen RTL), 98,351 after the tree and hold repair | specification, Size; runs/cts-11 | met |
 | utilization | 46% | 45.98% floorplan on the frozen outline, 48.8% placed | specification, Floorplan; runs/placement-19 | met |
-| SLVT share | at most 28% of cells | 9.5% after the tree | runs/cts-10 | met |
+| SLVT share | at most 28% of cells | 9.6% after the tree | runs/cts-11 | met |
 | scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 984, flush passes on the route-1 final netlist and after the reorder | `make scan-shift` | met |
-| global route | no overflow | 76 overflowed gcells after 15 extra iterations (23 on tree 7) | runs/route-5, route-4 | open |
+| global route | no overflow | 43 overflowed gcells after 15 extra iterations on tree 11 (76 on tree 10, 23 on tree 7) | runs/route-6, route-5, route-4 | open |
 | clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 10: -32.6 to +30.2 ps, skew 72.2 ps SS and 50.8 ps FF, insertion 417.2 ps; tree 11 (current RTL): -32.9 to +40.4 ps, skew 120.4 ps SS and 83.9 ps FF, insertion 406.0 ps | runs/cts-10, cts-11, `make clock-report` | open (skew at SS on tree 11) |
 | detailed route | no marker | 46,676 router markers after two passes | runs/route-1 | open |
 | DRC, LVS | SIGNOFF PASS | 3,763 judged DRC markers, 1,602 shorted nets | sign-off drc, lvs | open |
@@ -134,12 +134,12 @@ timing figure is an estimate.
   pointer to the bank writes, and its register skew is 120.4 ps at SS
   (runs/cts-11). A region that held the retire entries beside their pins made
   global placement diverge (runs/placement-18).
-- Global routing ends with 76 overflowed gcells on tree 10 (runs/route-5),
-  23 on tree 7 (runs/route-4) and 703 on the earlier grid (runs/route-3).
+- Global routing ends with 43 overflowed gcells on tree 11 (runs/route-6),
+  76 on tree 10, 23 on tree 7 and 703 on the earlier grid (runs/route-3).
   The rest sits where the row gap between the inner bank columns' banks
   opens into the spine, which the phase table and the lane map close on M1
-  to M4. Moving them beside a bank has not been tried. The 7,421 hold
-  buffers of tree 10 add to the demand.
+  to M4. Moving them beside a bank has not been tried. The 7,211 to 7,421
+  hold buffers of trees 10 and 11 add to the demand.
 - The design has therefore not been detail-routed, and the ECO stage has not
   run its repairs. Route-1's 46,676 markers after one repair pass were mostly
   pin access on M2 and M3 in the spine and beside the supply stacks.
@@ -148,12 +148,12 @@ timing figure is an estimate.
   reads 5.5% and 6.6% in the flow's estimate, with the worst pins in the
   south half of the spine by the return port, and a closer spine pitch did
   not lower it (runs/placement-17). Sign-off has not measured this grid.
-- Hold repair after the tree adds 7,421 buffers, most of them chains at the
-  return port's registers, whose inputs have a minimum delay of 0 from the
-  mean clock (runs/cts-10).
+- Hold repair after the tree adds 7,211 to 7,421 buffers, most of them
+  chains at the return port's registers, whose inputs have a minimum delay
+  of 0 from the mean clock (runs/cts-10).
 - Clock slew and port skew failed on route-1's first tree in sign-off
-  (146 ps, 93 ps); the current tree meets the specification's targets before
-  routing. The rst_n bound is two periods from the mean clock; sign-off has
+  (146 ps, 93 ps). Tree 10 met the specification's targets before routing,
+  and tree 11 misses the register skew at SS by 31.5 ps. The rst_n bound is two periods from the mean clock; sign-off has
   not run with it.
 - The bank write data runs up to 441.6 um against the 115 um planned, and
   the launch queue reaches the banks over 763 um (doc/bus_plan.rst, route-1).
