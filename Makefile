@@ -10,8 +10,9 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 PLACE_INPUTS := flow/settings_place.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS := flow/corners.tcl flow/settings_route.tcl $(PLACE_INPUTS)
 
-# synthesis through ORFS; DFFHQx4 has no scan twin, and the platform's list bars the clock gates
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+# synthesis through ORFS; DFFHQx4 has no scan twin, the platform's list bars the clock
+# gates, and the AO/OA masters are those of dont_use_cells in flow/settings.tcl
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* AO221x*_ASAP7* AO222x*_ASAP7* AO32x*_ASAP7* AO322x*_ASAP7* AO33*_ASAP7* OA211x*_ASAP7* OA222x*_ASAP7* OA33*_ASAP7*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(abspath $(BUILD))/orfs NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)'
 ORFS_NETLIST := $(BUILD)/orfs/results/asap7/scampi_lsc/base/1_2_yosys.v
@@ -100,6 +101,25 @@ gds: final
 # routed layout picture from the GDS
 layout-picture: gds
 	$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
+
+# first-pass router markers per cell of each combinational master, packed alone at
+# the spine's density; the masters with the most markers between their own pins
+# are in SYNTH_DONT_USE
+PIN_ACCESS_MASTERS := AO221x1,AO221x2,AO222x2,AO32x1,AO32x2,AO322x2,AO33x2,AO331x1,AO332x1,AO333x1,\
+  OA211x2,OA22x2,OA222x2,OA33x2,OA331x1,OA332x1,OA333x1,AOI22x1,\
+  AO21x1,AO21x2,AO22x1,AO22x2,AO211x2,AO31x2,AOI21x1,AOI211x1,AOI221x1,\
+  OA21x2,OA221x2,OA31x2,OAI21x1,OAI22x1,AND2x2,AND3x1,AND4x1,AND5x1,OR2x2,OR3x1,OR4x1,OR5x1,\
+  NAND2x1,NAND3x1,NOR2x1,NOR3x1,INVx1,BUFx2,XOR2x2,XNOR2x2,MAJx2
+
+.PHONY: pin-access
+pin-access:
+	mkdir -p $(BUILD)/pin_access
+	python3 scripts/pin_access/netlist.py $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  '$(PIN_ACCESS_MASTERS)' 120 $(BUILD)/pin_access/pin_access.v
+	env OUT_DIR=$(BUILD)/pin_access CELL_LEF=$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef SIDE=66 DENSITY=0.6 \
+	  $(OPENROAD) scripts/pin_access/route.tcl > $(BUILD)/pin_access/route.log
+	python3 scripts/pin_access/rank.py $(BUILD)/pin_access/cells.txt $(BUILD)/pin_access/markers.rpt \
+	  | tee $(BUILD)/pin_access/rank.txt
 
 # static drop of the grid on the placed database, at a uniform toggle rate near the workload's power
 GRID_ACTIVITY ?= 0.15
