@@ -57,11 +57,9 @@ set grt_setup_iterations 150
 set antenna_iterations 5
 
 # detailed routing
-# The first pass alone takes 52 minutes at 8 threads and leaves about 114,000
-# markers, so the first full pass stops after one repair pass (the count is the
-# last pass's index). Routing closure must bring the markers down before more
-# passes are worth their time.
-set droute_end_iteration 1
+# The first pass and three repair passes (the count is the last pass's index);
+# the ECO stage's route goes on from there.
+set droute_end_iteration 3
 
 # ECO on the routed database, with extracted parasitics
 set eco_setup_margin 5
