@@ -90,6 +90,12 @@ the freeze (commit dd41325, which takes the port handshakes off the launch,
 return and retire clock gates) gives 75,104 cells with the same flops and
 clock gates.
 
+The flow leaves sixteen AO and OA masters out of synthesis and repair,
+because the router cannot reach their pins without conflicts between them
+(``make pin-access``). The current RTL then synthesizes to 82,149 cells with
+the same flops and clock gates, as the AND-OR trees of the crossbar take two
+smaller cells where one of those masters served.
+
 The table below splits the netlist of commit 3aa8886 by unit. It was generated
 by ``make size-table`` (``scripts/size_table.sh``), which repeats the flow's
 synthesis with the units kept as modules and takes cell areas from the Liberty

@@ -378,6 +378,54 @@ views, so every figure here is an estimate.
      - 1 (route 9)
      - 125,021 router markers after the first pass
      - not recorded
+   * - :doc:`route-11` (placement 23)
+     - detailed placement, AO/OA masters left out
+     - -57.4
+     - -6.45
+     - +19.7
+     - not run
+     - not run
+     - 15,512
+   * - :doc:`route-11` (placement 24)
+     - global placement failed (GPL-0305), density 0.55
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`route-11`
+     - detailed route, first pass only, on placements 21 and 23 without a tree (scratch)
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 112,245 and 84,683 router markers after the first pass
+     - not recorded
+   * - :doc:`route-12` (tree 14)
+     - clock tree and repair
+     - -97.0
+     - -125.0
+     - +10.1 SS, +8.2 FF
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`route-12`
+     - global route and repair on tree 14
+     - -9.8
+     - -0.34
+     - -4.6 SS, -6.0 FF
+     - 0
+     - not run
+     - not recorded
+   * - :doc:`route-13`
+     - detailed route of route 12, stopped in the third repair pass
+     - -9.8 (route 12)
+     - -0.34 (route 12)
+     - -4.6 SS, -6.0 FF (route 12)
+     - 0 (route 12)
+     - 99,122, 43,235 and 43,528 router markers after the first three passes
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.

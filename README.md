@@ -24,47 +24,49 @@ frozen after that pass, and four changes followed, each with a report or a
 failing test as its reason: the gate enables (commit dd41325), the
 scheduler's fairness (1b4c896), the retire port's two output entries
 (06d06f6), and the crossbar's registered beat status and bank targets
-(9134813, d0e36c1). The current flow places the design within 5% of the
-period, builds a tree that meets every clock target at both corners, and
-ends its global route with one overflowed gcell, -146.7 ps of setup at SS
-and -1.7 ps of hold at FF after repair with the route's parasitics. A first
-pass of the detailed router on that route left 125,021 markers, most of them
-pin access in the densely placed spine (runs/route-10). The current flow has
-not been detail-routed to the end, so the routing, DRC, LVS, drop and slack
-rows of the sign-off still read route-1.
+(9134813, d0e36c1). The flow now leaves out sixteen AO and OA masters
+whose own pins the router cannot reach without conflicts (runs/pin-access),
+which took the router's first pass from 112,245 to 84,683 markers on the
+placed database (runs/route-11). On that netlist the global route has no
+overflow, and after repair with its parasitics setup at SS is -9.8 ps over
+110 endpoints and hold -6.0 ps at FF on one endpoint (runs/route-12). Its
+detailed route (route 13, three repair passes) went from 99,122 markers after
+the first pass to 43,235 after the first repair pass and 43,528 after the
+second, so it is not converging, and it was stopped in its third repair pass
+(runs/route-13). No
+routed database of the current flow exists, so the routing, DRC, LVS, drop
+and slack rows of the sign-off still read route-1.
 
 ## Targets and results
 
 Routed and sign-off figures come from run route-1 and the complete sign-off
 run on it, made on commit 3cb80ae (RTL) with the stages of commit d92b73e;
-`runs/signoff.csv` holds its figures. Current figures come from placement-21,
-cts-13 and route-9 in `runs/route-9.rst`, made on the RTL of commit d0e36c1
-with the stages of commit 91a2444 (the global route stage's closing report was
-read from its saved database; the stage now reports before
-`repair_antennas`). Function figures (bench, coverage, mutants) are those of
+`runs/signoff.csv` holds its figures. Current figures come from placement 23,
+tree 14 and route 12 in `runs/route-12.rst`, made on the RTL of commit d0e36c1
+with the stages of commit 4998a50 (runs of 8 threads in an experiment build). Function figures (bench, coverage, mutants) are those of
 commit d0e36c1.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
 | setup at SS, routed | no violation | -420 ps, 6,905 endpoints | sign-off, route-1 | open |
-| setup at SS after global route and repair | no violation | -146.7 ps, TNS -11.9 ns, 666 endpoints; -217.5 ps and TNS -96.6 ns before repair | runs/route-9 | open |
-| setup at SS after the tree | no violation | -58.8 ps, TNS -2.8 ns, 146 endpoints (tree 13); -49.9 ps, TNS -0.68 ns, 38 endpoints (tree 12) | runs/route-9, cts-12 | open |
+| setup at SS after global route and repair | no violation | -9.8 ps, TNS -0.34 ns, 110 endpoints; -68.6 ps and TNS -35.0 ns before repair | runs/route-12 | open |
+| setup at SS after the tree | no violation | -97.0 ps, TNS -125.0 ns, 3,511 endpoints (tree 14); -58.8 ps, TNS -2.8 ns, 146 endpoints on the previous netlist (tree 13) | runs/route-12, route-9 | open |
 | hold at SS and FF, routed | no violation | -107 ps SS, -111 ps FF | sign-off, route-1 | open |
-| hold at SS and FF after global route and repair | no violation | +18.4 ps SS, -1.7 ps FF (11 issue outputs) | runs/route-9 | open |
-| hold at SS and FF after the tree | no violation | +14.6 ps SS, +8.1 ps FF, 3,508 hold cells (tree 13) | runs/route-9 | met before routing |
-| placed setup at SS | within 5% of the period, ideal clocks | -3.7 ps, TNS -7.1 ps, 4 endpoints | runs/route-9 (placement 21) | met |
+| hold at SS and FF after global route and repair | no violation | -4.6 ps SS, -6.0 ps FF (one endpoint) | runs/route-12 | open |
+| hold at SS and FF after the tree | no violation | +10.1 ps SS, +8.2 ps FF, 1,957 hold cells (tree 14) | runs/route-12 | met before routing |
+| placed setup at SS | within 5% of the period, ideal clocks | -57.4 ps, TNS -6.45 ns, 350 endpoints (placement 23); -3.7 ps on the previous netlist (placement 21) | runs/route-12, route-9 | met |
 | throughput | at least 4000 rays per 1000 cycles | 4000 | sign-off bench | met |
 | compaction latency | at most 6 cycles | 5 | sign-off bench | met |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off coverage | met |
 | mutants | sign-off's bars (85% overall, 70% control) | 90% overall, 95% control, four survivors that no port can observe | sign-off mutants | met |
 | gate-level simulation, equivalence, RTL match | pass | pass on route-1 | sign-off gatesim, equiv, rtl | met on route-1 |
-| size | 75,174 cells after synthesis (frozen netlist) | 75,174 synthesized (frozen RTL), 94,049 after the tree and hold repair, 94,644 after the global route's repair | specification, Size; runs/route-9 | met |
-| utilization | 46% | 45.98% floorplan on the frozen outline, 48.8% placed | specification, Floorplan; runs/route-9 | met |
-| SLVT share | at most 28% of cells | 8.9% after the tree | runs/route-9 | met |
+| size | 75,174 cells after synthesis (frozen netlist) | 82,149 synthesized without the sixteen AO/OA masters (75,174 with them), 101,041 after the tree and hold repair, 101,703 after the global route's repair | specification, Size; runs/route-12 | met |
+| utilization | 46% | 45.98% floorplan on the frozen outline, 49.9% placed | specification, Floorplan; runs/route-12 | met |
+| SLVT share | at most 28% of cells | 8.2% after the tree | runs/route-12 | met |
 | scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 984, flush passes on the route-1 final netlist and on the placed database | `make scan-shift` | met |
-| global route | no overflow | 1 overflowed gcell (route 9); 21 on route 8, 43 on route 6 | runs/route-9, route-8, route-6 | open |
-| clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 13: -27.7 to +18.1 ps SS, -16.7 to +15.0 ps FF, skew 60.3 ps SS and 38.3 ps FF, insertion 416.7 ps | runs/route-9, `make clock-report` | met before routing |
-| detailed route | no marker | 125,021 router markers after the first pass on route 9, three quarters in the spine (46,676 on route 1 after two passes) | runs/route-10, route-1 | open |
+| global route | no overflow | no overflow (route 12); 1 overflowed gcell on route 9 | runs/route-12, route-9 | met |
+| clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 14: -25.2 to +26.6 ps SS, -17.5 to +18.8 ps FF, skew 63.4 ps SS and 44.9 ps FF, insertion 420.5 ps | runs/route-12, `make clock-report` | met before routing |
+| detailed route | no marker | route 13: 99,122 after the first pass, 43,235 and 43,528 after the first two repair passes (46,676 on route 1 after two passes) | runs/route-13, route-11, route-1 | open |
 | DRC, LVS | SIGNOFF PASS | 3,763 judged DRC markers, 1,602 shorted nets | sign-off drc, lvs | open |
 | static IR drop | at most 3% per rail | VDD 6.4%, VSS 29.5% (route-1); the current grid reads 5.5% and 6.6% in the flow's estimate at a uniform toggle rate | sign-off ir; runs/placement-17 | open |
 | clock slew and port skew | sign-off's bars | 146 ps slew, 93 ps port skew | sign-off clocks, route-1 | open |
@@ -138,26 +140,31 @@ timing figure is an estimate.
   (Clocks, modes and reset).
 - A complete warp waits for at most 63 other compactions (commit 1b4c896).
 
+- The flow's don't-use list leaves out sixteen AO and OA masters whose own
+  pins conflict on the router's first pass, ranked by `make pin-access`
+  (runs/pin-access). The first pass fell from 112,245 to 84,683 markers on
+  the same floorplan, and the global route has no overflow (runs/route-11,
+  route-12).
+
 ## Open
 
-- Setup after the global route's repair is -146.7 ps at SS with TNS
-  -11.9 ns over 666 endpoints (runs/route-9). The worst paths are the launch
-  port's inputs to the launch queue's entries, over 248 ps of unbuffered wire
-  from the input buffer; the planner's counts to the crossbar's beat
-  registers lead after the tree (runs/cts-12). Hold at FF is -1.7 ps on 11
-  issue outputs.
-- Global routing leaves one overflowed gcell (runs/route-9).
+- Detailed routing does not converge: the route of route 12 kept about
+  43,000 markers over its first two repair passes. After the masters of
+  poor pin access, the markers lie inside OA22x2 cells (28% of M2's, 0.37
+  between its own pins per cell, against 0.05 for OAI22x1) and beside the
+  rail-to-M9 via stacks, whose M6 pads stand off the M6 tracks (14,753 of
+  49,588 listed markers involve a supply; runs/route-11). Both are the next
+  changes to judge by the first pass. A lower placement density (0.55)
+  failed in global placement (GPL-0305). No ECO stage or sign-off has run on
+  the current flow.
+- Setup after the tree is -97.0 ps over 3,511 endpoints on the current
+  netlist, led by the launch and retire read pointers' fan-out trees, whose
+  cloned buffers sit far from their drivers (runs/route-12). The global
+  route's repair brings it to -9.8 ps, and hold at FF to -6.0 ps on one
+  endpoint.
 - Placing each bank's write-data select at its wing's spine side, as the bus
   plan has it, cost 6,000 cells and 71 ps at placement; its route did not
   finish in the time given and was not judged. The flow keeps it off.
-- Detailed routing: the router's first pass on route 9 left 125,021
-  markers in 37 minutes (35.9 GB), over half of them pin access on M2 and M3
-  (30,303 end-of-line keep-outs on M2), three quarters in the spine, and
-  their number per 20 um tile follows the cell density (23 under 10%, 849 at
-  50 to 60%; runs/route-10). The spine is packed to the placer's 62% target
-  while the wings stand nearly empty, so the next placement needs a lower
-  density in the spine. No full detailed route, ECO stage or sign-off has
-  run on the current flow.
 - Static IR drop fails on route-1 in sign-off (VDD 6.4%, VSS 29.5%, rails
   without stacks beside the banks and an open east end). The current grid
   reads 5.5% and 6.6% in the flow's estimate, with the worst pins in the
@@ -193,7 +200,7 @@ database with its crossed-chain case.
 with the project's own checks (floorplan, reset, clock report, scan flush, bus
 plan). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `gds`, `report`, `clock-report`, `grid-drop`, `bus-plan`, `picture`, `layout-picture`, `outline`,
-`size-table`, `function`, `early`, `clean`. Results go to `build/scampi_lsc/`. Runs repeat
+`size-table`, `pin-access`, `function`, `early`, `clean`. Results go to `build/scampi_lsc/`. Runs repeat
 exactly at the default thread count, which is part of each stage's stamp.
 
 ## Tools
