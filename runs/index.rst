@@ -419,12 +419,12 @@ views, so every figure here is an estimate.
      - not run
      - not recorded
    * - :doc:`route-13`
-     - detailed route of route 12, stopped in the third repair pass
+     - detailed route of route 12, three repair passes
      - -9.8 (route 12)
      - -0.34 (route 12)
      - -4.6 SS, -6.0 FF (route 12)
      - 0 (route 12)
-     - 99,122, 43,235 and 43,528 router markers after the first three passes
+     - 10,278 router markers (99,122 after the first pass)
      - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and

@@ -30,11 +30,10 @@ which took the router's first pass from 112,245 to 84,683 markers on the
 placed database (runs/route-11). On that netlist the global route has no
 overflow, and after repair with its parasitics setup at SS is -9.8 ps over
 110 endpoints and hold -6.0 ps at FF on one endpoint (runs/route-12). Its
-detailed route (route 13, three repair passes) went from 99,122 markers after
-the first pass to 43,235 after the first repair pass and 43,528 after the
-second, so it is not converging, and it was stopped in its third repair pass
-(runs/route-13). No
-routed database of the current flow exists, so the routing, DRC, LVS, drop
+detailed route (route 13, three repair passes, 2 h 15 min) went from 99,122
+markers after the first pass to 43,235 and 43,528 after the first two repair
+passes and 10,278 after the third (runs/route-13). Its database is not yet
+taken through the ECO stage and sign-off, and norouted database of the current flow exists, so the routing, DRC, LVS, drop
 and slack rows of the sign-off still read route-1.
 
 ## Targets and results
@@ -66,7 +65,7 @@ commit d0e36c1.
 | scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 984, flush passes on the route-1 final netlist and on the placed database | `make scan-shift` | met |
 | global route | no overflow | no overflow (route 12); 1 overflowed gcell on route 9 | runs/route-12, route-9 | met |
 | clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 14: -25.2 to +26.6 ps SS, -17.5 to +18.8 ps FF, skew 63.4 ps SS and 44.9 ps FF, insertion 420.5 ps | runs/route-12, `make clock-report` | met before routing |
-| detailed route | no marker | route 13: 99,122 after the first pass, 43,235 and 43,528 after the first two repair passes (46,676 on route 1 after two passes) | runs/route-13, route-11, route-1 | open |
+| detailed route | no marker | route 13: 10,278 after three repair passes (99,122 after the first pass; 46,676 on route 1 after two passes) | runs/route-13, route-11, route-1 | open |
 | DRC, LVS | SIGNOFF PASS | 3,763 judged DRC markers, 1,602 shorted nets | sign-off drc, lvs | open |
 | static IR drop | at most 3% per rail | VDD 6.4%, VSS 29.5% (route-1); the current grid reads 5.5% and 6.6% in the flow's estimate at a uniform toggle rate | sign-off ir; runs/placement-17 | open |
 | clock slew and port skew | sign-off's bars | 146 ps slew, 93 ps port skew | sign-off clocks, route-1 | open |
@@ -148,12 +147,11 @@ timing figure is an estimate.
 
 ## Open
 
-- Detailed routing does not converge: the route of route 12 kept about
-  43,000 markers over its first two repair passes. After the masters of
-  poor pin access, the markers lie inside OA22x2 cells (28% of M2's, 0.37
-  between its own pins per cell, against 0.05 for OAI22x1) and beside the
-  rail-to-M9 via stacks, whose M6 pads stand off the M6 tracks (14,753 of
-  49,588 listed markers involve a supply; runs/route-11). Both are the next
+- Detailed routing converges slowly: route 13 left 10,278 markers after
+  three repair passes (2 h 15 min, 38.2 GB), led by M3 shorts and M6 spacing
+  beside the rail-to-M9 via stacks, whose M6 pads stand off the M6 tracks.
+  On the first pass OA22x2 carries 28% of M2's markers (0.37 between its own
+  pins per cell, against 0.05 for OAI22x1; runs/route-11). Both are the next
   changes to judge by the first pass. A lower placement density (0.55)
   failed in global placement (GPL-0305). No ECO stage or sign-off has run on
   the current flow.
