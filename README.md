@@ -33,7 +33,7 @@ overflow, and after repair with its parasitics setup at SS is -9.8 ps over
 detailed route (route 13, three repair passes, 2 h 15 min) went from 99,122
 markers after the first pass to 43,235 and 43,528 after the first two repair
 passes and 10,278 after the third (runs/route-13). Its database is not yet
-taken through the ECO stage and sign-off, and norouted database of the current flow exists, so the routing, DRC, LVS, drop
+taken through the ECO stage and sign-off, so the routing, DRC, LVS, drop
 and slack rows of the sign-off still read route-1.
 
 ## Targets and results
