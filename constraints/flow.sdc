@@ -14,6 +14,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 source $constraints/interfaces.sdc
 source $constraints/derates.sdc
+source $constraints/design_rules.sdc
 
 # scan enable
 # scan_en is free here so that shift paths are repaired, but a test pattern switches it

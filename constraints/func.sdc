@@ -13,3 +13,4 @@ set_case_analysis 0 [get_ports test_mode]
 
 source $constraints/interfaces.sdc
 source $constraints/derates.sdc
+source $constraints/design_rules.sdc
