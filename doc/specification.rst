@@ -476,6 +476,11 @@ Clock uncertainty is 27 ps for setup and 8 ps for hold in both modes. Setup is
 signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
 variation on cells and nets.
 
+Every pin's transition is held to 227 ps in both modes, the limit that the
+memories' Liberty gives as its library default. The timer applies a library
+default to output pins only, so the constraints set the limit on the design,
+where it also tightens the standard cells' own 320 ps.
+
 ``rst_n`` enters a two-stage ``reset_sync`` with asynchronous assertion and
 synchronous release, and is then distributed through one more register stage
 that is replicated by region. Only control registers are reset, and all of

@@ -482,6 +482,22 @@ views, so every figure here is an estimate.
      - not run
      - not run
      - 15,572.4
+   * - :doc:`route-20`
+     - global route with repair, a 227 ps design transition limit from placement on (placement 29, tree 17)
+     - -84.1 (-248.0 before repair)
+     - -8.69
+     - +11.6 SS, +2.8 FF
+     - 2 (2 gcells)
+     - not run
+     - not recorded
+   * - :doc:`route-21`
+     - global route with repair on tree 16, the transition limit in the repair only
+     - -129.2 (-180.1 before repair)
+     - -11.4
+     - +10.6 SS, +10.1 FF
+     - 4 (1 gcell)
+     - not run
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.

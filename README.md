@@ -43,7 +43,10 @@ start detailed routing (route 17). Two global-route settings did not help
 its own: before repair the route reads -180.1 ps against -250.0 ps, with one
 congested gcell, but repair ends at -157.4 ps over 1,384 endpoints, led by
 the bank write data, which reaches each bank over one unrepeated wire
-(route 19). No database of the current flow has been through detailed
+(route 19). The timer had applied no slew limit to the memories' inputs,
+since their Liberty gives 227 ps only as a library default; with that limit
+set for the whole design in the SDC, repair ends at -84.1 ps over 471
+endpoints, TNS -8.7 ns, with hold met at both corners (route 20). No database of the current flow has been through detailed
 routing, the ECO stage or sign-off, so the routing, DRC, LVS, drop and slack
 rows of the sign-off still read route-1.
 
@@ -51,22 +54,23 @@ rows of the sign-off still read route-1.
 
 Routed and sign-off figures come from run route-1 and the complete sign-off
 run on it, made on commit 3cb80ae (RTL) with the stages of commit d92b73e;
-`runs/signoff.csv` holds its figures. Current figures come from placement 27
-and tree 15 in `runs/route-16.rst` (stages of commit a8136a0), tree 16 and
-route 19 in `runs/route-19.rst` (stages of commit 19dbf67), all on the RTL of
-commit d0e36c1, and from placement 23, tree 14 and routes 12 to 14 on the
+`runs/signoff.csv` holds its figures. Current figures come from placement 29, tree 17
+and route 20 in `runs/route-20.rst` (stages and constraints of commit
+25aa118), placement 27 and tree 15 in `runs/route-16.rst` (commit a8136a0),
+tree 16 and route 19 in `runs/route-19.rst` (commit 19dbf67), all on the RTL
+of commit d0e36c1, and from placement 23, tree 14 and routes 12 to 14 on the
 stages of commits 4998a50 and a2e535d before them (runs of 8 threads). Function figures (bench, coverage, mutants) are those of
 commit d0e36c1.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
 | setup at SS, routed | no violation | -420 ps, 6,905 endpoints | sign-off, route-1 | open |
-| setup at SS after global route and repair | no violation | current flow: -157.4 ps, TNS -36.6 ns, 1,384 endpoints (route 19; -180.1 ps before repair); -89.5 ps, 669 endpoints without the enable buffers (route 17); before the first-pass changes -9.8 ps, TNS -0.34 ns, 110 endpoints (route 12) | runs/route-19, route-17, route-12 | open |
-| setup at SS after the tree | no violation | -63.8 ps, TNS -22.9 ns, 1,104 endpoints (tree 15); -97.0 ps, TNS -125.0 ns, 3,511 endpoints before the first-pass changes (tree 14) | runs/route-16, route-12 | open |
+| setup at SS after global route and repair | no violation | current flow: -84.1 ps, TNS -8.7 ns, 471 endpoints (route 20; -248.0 ps before repair); -157.4 ps, 1,384 endpoints without the transition limit (route 19); before the first-pass changes -9.8 ps, TNS -0.34 ns, 110 endpoints (route 12) | runs/route-20, route-19, route-12 | open |
+| setup at SS after the tree | no violation | -71.1 ps, TNS -72.1 ns, 2,209 endpoints (tree 17); -63.8 ps, TNS -22.9 ns, 1,104 endpoints without the transition limit (tree 15) | runs/route-20, route-16 | open |
 | hold at SS and FF, routed | no violation | -107 ps SS, -111 ps FF | sign-off, route-1 | open |
-| hold at SS and FF after global route and repair | no violation | +10.2 ps SS, +3.9 ps FF (route 19); -4.6 ps SS, -6.0 ps FF before the first-pass changes (route 12) | runs/route-19, route-12 | met before detailed routing |
+| hold at SS and FF after global route and repair | no violation | +11.6 ps SS, +2.8 ps FF (route 20); +10.2 ps SS, +3.9 ps FF (route 19) | runs/route-20, route-19 | met before detailed routing |
 | hold at SS and FF after the tree | no violation | +10.1 ps SS, +8.2 ps FF, 1,957 hold cells (tree 14) | runs/route-12 | met before routing |
-| placed setup at SS | within 5% of the period, ideal clocks | -69.8 ps, TNS -12.7 ns, 536 endpoints (placement 27); -57.4 ps (placement 23); -3.7 ps on the previous netlist (placement 21) | runs/route-16, route-12, route-9 | open |
+| placed setup at SS | within 5% of the period, ideal clocks | -52.2 ps, TNS -0.32 ns, 49 endpoints after repair (placement 29); -71.7 ps, TNS -13.0 ns, 547 endpoints without the transition limit (placement 27) | runs/route-20, route-16 | open |
 | throughput | at least 4000 rays per 1000 cycles | 4000 | sign-off bench | met |
 | compaction latency | at most 6 cycles | 5 | sign-off bench | met |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off coverage | met |
@@ -76,13 +80,13 @@ commit d0e36c1.
 | utilization | 46% | 45.98% floorplan on the frozen outline, 49.9% placed | specification, Floorplan; runs/route-12 | met |
 | SLVT share | at most 28% of cells | 8.5% after the tree (tree 15) | runs/route-16 | met |
 | scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 984, flush passes on the route-1 final netlist and on the placed database | `make scan-shift` | met |
-| global route | no overflow | current flow: 4 tracks over in 1 gcell (route 19), 6 in 6 gcells without the enable buffers (routes 16, 17); no overflow before the first-pass changes (route 12) | runs/route-19, route-16, route-12 | open |
-| clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 16: -21.3 to +35.4 ps SS, -18.7 to +31.7 ps FF, skew 59.5 ps SS and 53.1 ps FF, insertion 403.1 ps (tree 15 the same within 0.1 ps) | runs/route-19, route-16, `make clock-report` | met before routing |
+| global route | no overflow | current flow: 2 tracks over in 2 gcells (route 20), 4 in 1 gcell (route 19); no overflow before the first-pass changes (route 12) | runs/route-20, route-19, route-12 | open |
+| clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 17: -30.2 to +24.1 ps SS, -18.8 to +18.6 ps FF, skew 63.4 ps SS and 40.4 ps FF, insertion 412.4 ps; tree 16: skew 59.5 ps SS, insertion 403.1 ps | runs/route-20, route-19, `make clock-report` | met before routing |
 | detailed route | no marker | route 13: 10,278 after three repair passes (99,122 after the first pass, repeated by route 14); first pass on the placed database 84,683, 80,445 without OA22x2 and 73,404 with the stacks on the tracks | runs/route-13, route-14, route-15 | open |
 | DRC, LVS | SIGNOFF PASS | 3,763 judged DRC markers, 1,602 shorted nets | sign-off drc, lvs | open |
 | static IR drop | at most 3% per rail | VDD 6.4%, VSS 29.5% (route-1); the current grid reads 5.5% and 6.6% in the flow's estimate at a uniform toggle rate | sign-off ir; runs/placement-17 | open |
 | clock slew and port skew | sign-off's bars | 146 ps slew, 93 ps port skew | sign-off clocks, route-1 | open |
-| signal slew | Liberty's limit | 643 pins over at SS, worst 711 ps (route-1) | sign-off electrical | open |
+| signal slew | Liberty's limit, and 227 ps on every pin in the SDC | 643 pins over at SS, worst 711 ps (route-1); 85 pins over 227 ps after the global route's repair, 41 of them banks' write data, worst 508.1 ps (route 20) | sign-off electrical; runs/route-20 | open |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, pin tables, read back | built and read back on route 14's first pass: inputs equal to the block's slack, output setup within 4.3 ps of the block, output hold optimistic by up to 85.5 ps | doc/views.rst, `make views-check` | open (no closing database) |
 | wing track use | within the tracks of each cut | at most 67.3% of M4 and M6 on the first pass of route 14; 58.7% on route 1 | doc/bus_plan.rst | met on an unfinished route |
 | sign-off at both corners | SIGNOFF PASS | SIGNOFF FAIL | sign-off, route-1 | open |
@@ -174,6 +178,10 @@ timing figure is an estimate.
   the load strobe's repair chain no longer carries every staging gate's
   clones: the gate enables went from -250.0 ps before repair to -61.7 ps
   after it (runs/route-17, route-19).
+- The constraints hold every pin to 227 ps of transition, the memories' own
+  limit, which the timer had left off their inputs: the global route's
+  repair went from -157.4 ps over 1,384 endpoints to -84.1 ps over 471
+  (runs/route-19, route-20).
 - `make endpoint-classes` groups a stage's failing setup endpoints by name,
   and `make guide-layers` sums the global route's guides by layer; each
   fails on a missing database or one without guides.
@@ -189,18 +197,18 @@ timing figure is an estimate.
   not near enough in timing (routes 17 to 19). M2 end-of-line keep-outs
   (10,000 to 13,000 on the first pass) remain the largest class. No ECO stage
   or sign-off has run on the current flow.
-- Setup at the global route of the current flow is -157.4 ps over 1,384
-  endpoints after repair (route 19). The bank write data leads (969
-  endpoints): the compaction write reaches each bank over one unrepeated
-  wire from the spine, 46.6 fF and a 435.5 ps slew at the worst pin against
-  the memory's 227 ps. The launch port's `compact_enable` and `hit_select`,
-  the crossbar's select copies and the gates' enables follow (-127.5 to
-  -59.6 ps). The current route lays more of its long nets on M2 and M3 and
-  less on M6 and M7 than route 14 did; reducing M2 and M3 further overflowed
-  77 gcells of the spine (route 18). Repair does not converge on the same
-  classes from run to run (route 17 ended at -89.5 ps, route 19 at
-  -157.4 ps). Placed setup with ideal clocks (-69.8 ps on placement 27)
-  misses the project's 5% of the period.
+- Setup at the global route of the current flow is -84.1 ps over 471
+  endpoints after repair, TNS -8.7 ns (route 20). The launch and retire
+  ports' control registers stand beside the scheduler at the west side of
+  the spine, while their pins and data entries are at the east edge:
+  `retire_warp` (-84.1 ps) runs from the retire port's read pointer across
+  the block, and the launch port's configuration registers are decoded from
+  east-edge inputs 240 um away (-64.0 ps). The crossbar's select copies
+  (102 endpoints, -72.5 ps) are a 22-cell path from the planner's node
+  count, and the bank write data follow (235 endpoints, -51.9 ps). The
+  global route's incremental routes after repair leave 85 pins over the
+  227 ps transition limit. Placed setup with ideal clocks (-52.2 ps on
+  placement 29) misses the project's 5% of the period.
 - The hand-off views are built by `make views` and read back by `make
   views-check`, but only on route 14's first pass, which is not a closing
   database (doc/views.rst). The models' output hold is optimistic, they
