@@ -1,7 +1,8 @@
 # Failing setup endpoints at SS grouped by name, with bus and instance indices
 # folded, so that a run's misses read as classes (count and worst slack, ps).
 #   CLASS_ODB   database to read, in the build folder
-#   PARASITICS  global_routing (from the route's guides) or placement
+#   PARASITICS  global_routing (from the route's guides), placement, or spef
+#               (the stage's extracted parasitics, DATABASE.spef beside it)
 source [file dirname [info script]]/../flow/corners.tcl
 if {![info exists ::env(CLASS_ODB)] || ![file exists $build/$::env(CLASS_ODB)]} {
   utl::error FLW 60 "endpoint classes: no database $build/[expr {[info exists ::env(CLASS_ODB)] ? $::env(CLASS_ODB) : {(CLASS_ODB unset)}}]"
@@ -11,7 +12,17 @@ load_stage $::env(CLASS_ODB)
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -$parasitics
+if {$parasitics eq "spef"} {
+  set spef $build/[file rootname $::env(CLASS_ODB)].spef
+  if {![file exists $spef]} {
+    utl::error FLW 61 "endpoint classes: no parasitics $spef"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -$parasitics
+}
 report_corners classes
 
 set classes [dict create]
