@@ -1,5 +1,5 @@
 Clock tree 3: clock gates as the tree's leaves, scan reordered by gate
-=====================================================================
+======================================================================
 
 The placement of placement 10 (commit 3cb80ae) with the tree built by the
 stages of commit 108b85d. Three trials on the same placement came first, and

@@ -1,5 +1,5 @@
 Placement 28: repeaters by wire length in placement's repair
-===========================================================
+============================================================
 
 Route 19 left the bank write data as the leading class, with one BUFx24
 driving lane 10's `wd_in[62]` over a 46.6 fF wire at the global route (on

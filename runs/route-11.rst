@@ -1,5 +1,5 @@
 Route 11: the router's first pass without the AO/OA masters of poor pin access
-=============================================================================
+==============================================================================
 
 The pin access ranking (runs/pin-access) put sixteen AO and OA masters in the
 flow's don't-use list. To judge the change alone, the same scratch script

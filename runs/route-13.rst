@@ -4,7 +4,31 @@ Route 13: detailed route of route 12
 The flow's detailed route stage ran on route 12 (no overflow, -9.8 ps at SS)
 with the first pass and three repair passes, at 8 threads:
 
-.. list-tableThe stage took 2 h 15 min and saved the routed database. After the third
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers after the pass
+     - Time
+     - Peak memory
+   * - first
+     - 99,122
+     - 36.7 min
+     - 36.0 GB
+   * - first repair
+     - 43,235
+     - 42.3 min
+     - 38.2 GB
+   * - second repair
+     - 43,528
+     - 31.7 min
+     - 38.2 GB
+   * - third repair
+     - 10,278
+     - not recorded
+     - not recorded
+
+The stage took 2 h 15 min and saved the routed database. After the third
 repair pass:
 
 ::

@@ -1,5 +1,5 @@
 Route 14: the flow rebuilt from a clean build, and the router's first pass
-=========================================================================
+==========================================================================
 
 The build folder of routes 12 and 13 was lost with its machine, so the flow
 was run again from synthesis on the same commit at 8 threads. Synthesis,

@@ -1,5 +1,5 @@
 Route 16: both first-pass changes through the tree and the global route
-======================================================================
+=======================================================================
 
 Placement 27, tree 15 and route 16 take the flow of commit a8136a0, with
 OA22x2 left out of synthesis and repair and the rail stacks' pads on the

@@ -1,5 +1,5 @@
 Route 17: global route of route 16 with repair, stopped before detailed routing
-=============================================================================
+===============================================================================
 
 Route 17 takes the stages of route 16 (placement 27 and tree 15, flow of
 commit a8136a0 on the RTL of commit d0e36c1) and runs the flow's global route

@@ -1,5 +1,5 @@
 Route 19: a buffer for each split gate's enable (tree 16 and its global route)
-=============================================================================
+==============================================================================
 
 Route 17's worst class was the staging gates' enables: the tree's gate
 cloning hung every clone of a lane's staging gate on the load strobe's
