@@ -483,12 +483,12 @@ views, so every figure here is an estimate.
      - not run
      - 15,572.4
    * - :doc:`route-20`
-     - global route with repair, a 227 ps design transition limit from placement on (placement 29, tree 17)
-     - -84.1 (-248.0 before repair)
+     - detailed route, first pass (stopped in repair), after a global route with repair and a 227 ps design transition limit from placement on (placement 29, tree 17)
+     - -84.1 (global route, -248.0 before repair)
      - -8.69
      - +11.6 SS, +2.8 FF
      - 2 (2 gcells)
-     - not run
+     - 86,732 router markers after the first pass
      - not recorded
    * - :doc:`route-21`
      - global route with repair on tree 16, the transition limit in the repair only

@@ -91,3 +91,27 @@ addressed in this run.
 The global route was kept, since it is the nearest of the current flow, and
 detailed routing was started from it to measure the first pass and the repair
 passes on the current flow, although setup is not near met.
+
+Detailed route
+--------------
+
+The flow's detailed route stage (commit 25aa118, 8 threads, pinned to nine
+cores while a CI run took the other six for its first 75 minutes) finished
+its first pass in 1 h 29 min with a peak of 37.3 GB:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 86732.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    839      0   1061      0    491      0    512      0
+   EOL                  0      0   1887      0   1849      0   1223      0    490      0    707      0    167
+   Metal Spacing     2154      0   1988      0   1729      0    581      0   1516      0   5224      0    968
+   Recheck             28      0   6569      0   4271      0   2316      0    994      0    993      0    311
+   Short                0      2   6022    564   4531     46   2349    107   1047     48   2063    224    945
+   eolKeepOut           0      0  10669      0   5862      0   6079      0   2620      0   4351      0    334
+
+Route 13's first pass on the previous netlist left 99,122. M2 end-of-line
+keep-outs (10,669) and M2 and M3 shorts (10,553) lead, as before, and M6
+spacing (5,224) comes next. The wire is 2,815,005 um, of which 427,602 um on
+M2 and 580,887 um on M3. The repair passes had not finished when the session
+closed, so the stage was stopped and no routed database was saved.

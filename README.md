@@ -46,9 +46,11 @@ the bank write data, which reaches each bank over one unrepeated wire
 (route 19). The timer had applied no slew limit to the memories' inputs,
 since their Liberty gives 227 ps only as a library default; with that limit
 set for the whole design in the SDC, repair ends at -84.1 ps over 471
-endpoints, TNS -8.7 ns, with hold met at both corners (route 20). No database of the current flow has been through detailed
-routing, the ECO stage or sign-off, so the routing, DRC, LVS, drop and slack
-rows of the sign-off still read route-1.
+endpoints, TNS -8.7 ns, with hold met at both corners (route 20). Its detailed route left 86,732
+markers after the first pass, and its repair passes did not finish in the
+session. No database of the current flow has been through the whole
+detailed route, the ECO stage or sign-off, so the routing, DRC, LVS, drop
+and slack rows of the sign-off still read route-1.
 
 ## Targets and results
 
@@ -82,7 +84,7 @@ commit d0e36c1.
 | scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 984, flush passes on the route-1 final netlist and on the placed database | `make scan-shift` | met |
 | global route | no overflow | current flow: 2 tracks over in 2 gcells (route 20), 4 in 1 gcell (route 19); no overflow before the first-pass changes (route 12) | runs/route-20, route-19, route-12 | open |
 | clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 17: -30.2 to +24.1 ps SS, -18.8 to +18.6 ps FF, skew 63.4 ps SS and 40.4 ps FF, insertion 412.4 ps; tree 16: skew 59.5 ps SS, insertion 403.1 ps | runs/route-20, route-19, `make clock-report` | met before routing |
-| detailed route | no marker | route 13: 10,278 after three repair passes (99,122 after the first pass, repeated by route 14); first pass on the placed database 84,683, 80,445 without OA22x2 and 73,404 with the stacks on the tracks | runs/route-13, route-14, route-15 | open |
+| detailed route | no marker | current flow: 86,732 after the first pass, repair passes not finished (route 20); route 13: 10,278 after three repair passes (99,122 after the first pass, repeated by route 14); first pass on the placed database 84,683, 80,445 without OA22x2 and 73,404 with the stacks on the tracks | runs/route-20, route-13, route-14, route-15 | open |
 | DRC, LVS | SIGNOFF PASS | 3,763 judged DRC markers, 1,602 shorted nets | sign-off drc, lvs | open |
 | static IR drop | at most 3% per rail | VDD 6.4%, VSS 29.5% (route-1); the current grid reads 5.5% and 6.6% in the flow's estimate at a uniform toggle rate | sign-off ir; runs/placement-17 | open |
 | clock slew and port skew | sign-off's bars | 146 ps slew, 93 ps port skew | sign-off clocks, route-1 | open |
@@ -192,11 +194,12 @@ timing figure is an estimate.
   three repair passes (2 h 15 min, 38.2 GB), led by M3 shorts and M6 spacing
   beside the rail-to-M9 via stacks. The flow now leaves out OA22x2 and puts
   the stacks' pads on the routing tracks, which cut the first pass on the
-  placed database by 5% and 13%, each judged alone (runs/route-15). No
-  detailed route has run on the current flow, because its global route is
-  not near enough in timing (routes 17 to 19). M2 end-of-line keep-outs
-  (10,000 to 13,000 on the first pass) remain the largest class. No ECO stage
-  or sign-off has run on the current flow.
+  placed database by 5% and 13%, each judged alone (runs/route-15). On the
+  current flow the first pass left 86,732 markers in 1 h 29 min (route 20),
+  against route 13's 99,122, and its repair passes did not finish in the
+  session, so no routed database of the current flow exists. M2 end-of-line
+  keep-outs (10,669 on that pass) remain the largest class. No ECO stage or
+  sign-off has run on the current flow.
 - Setup at the global route of the current flow is -84.1 ps over 471
   endpoints after repair, TNS -8.7 ns (route 20). The launch and retire
   ports' control registers stand beside the scheduler at the west side of
