@@ -63,8 +63,33 @@ dict for {name places} $after {
 puts "eco: $touched nets to route again"
 global_route -end_incremental
 
-detailed_route -droute_end_iter $eco_droute_end_iteration -output_drc $build/reports/5_2_eco_drc.rpt \
-  -verbose 1
+# A pin next to the changes can lose its access point (DRT-1231) although its
+# net was not touched. That net's wire is destroyed as well and the route run
+# again. The error carries only its number, so the pin is read from the output.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter $eco_droute_end_iteration \
+                       -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {No access point for (\S+)/([^/\s]+) } $output]
+  if {$message ne "DRT-1231" || $pins eq {} || [incr attempts] > 4} {
+    error $message
+  }
+  foreach {line inst_name term_name} $pins {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "$message: no instance $inst_name"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    puts "eco: no access point at $inst_name/$term_name, net [$net getName] routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 set markers 0
 if {[file exists $build/reports/5_2_eco_drc.rpt]} {
   set file [open $build/reports/5_2_eco_drc.rpt]
