@@ -5,6 +5,10 @@ endif
 
 THREADS := 8
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
+
+# the detailed route takes most of a run, so the routing stages get 14 of the 15 cores
+ROUTE_THREADS := 14
+OPENROAD_ROUTE := openroad -no_splash -threads $(ROUTE_THREADS) -exit
 STAMP := scripts/stamp.sh
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 PLACE_INPUTS := flow/settings_place.tcl $(wildcard constraints/*.sdc)
@@ -27,13 +31,13 @@ synth:
 	  flow/config.mk constraints/flow.sdc $(wildcard rtl/*.sv) -- \
 	  sh -c "$(ORFS) do-yosys-canonicalize do-yosys && cp $(ORFS_NETLIST) $(BUILD)/1_synth.v"
 
-# stage NAME, previous target, output database, other inputs
+# stage NAME, previous target, output database, other inputs, tool command if not the default
 define stage
 .PHONY: stage-$(1)
 stage-$(1): $(2)
 	@$(STAMP) $(BUILD)/stamps/$(1) $(BUILD)/$(3) $(BUILD)/logs/$(3:.odb=.log) \
 	  $(FLOW_COMMON) flow/$(1).tcl $(4) $(BUILD)/stamps/$(2:stage-%=%) -- \
-	  env BUILD_DIR=$(BUILD) $(OPENROAD) flow/$(1).tcl
+	  env BUILD_DIR=$(BUILD) $(or $(5),$(OPENROAD)) flow/$(1).tcl
 endef
 
 $(eval $(call stage,floorplan,synth,2_1_floorplan.odb))
@@ -49,8 +53,8 @@ $(eval $(call stage,detail_place,stage-repair,3_place.odb,$(PLACE_INPUTS)))
 $(eval $(call stage,cts,stage-detail_place,4_1_cts.odb,$(ROUTE_INPUTS) flow/gate_clones.tcl flow/clock_pad.tcl flow/scan_reorder.tcl))
 $(eval $(call stage,cts_repair,stage-cts,4_cts.odb,$(ROUTE_INPUTS)))
 $(eval $(call stage,global_route,stage-cts_repair,5_1_grt.odb,$(ROUTE_INPUTS)))
-$(eval $(call stage,detail_route,stage-global_route,5_route.odb,$(ROUTE_INPUTS)))
-$(eval $(call stage,eco,stage-detail_route,5_2_eco.odb,$(ROUTE_INPUTS)))
+$(eval $(call stage,detail_route,stage-global_route,5_route.odb,$(ROUTE_INPUTS),$(OPENROAD_ROUTE)))
+$(eval $(call stage,eco,stage-detail_route,5_2_eco.odb,$(ROUTE_INPUTS),$(OPENROAD_ROUTE)))
 $(eval $(call stage,finish,stage-eco,6_final.odb,$(ROUTE_INPUTS)))
 
 floorplan: stage-taps

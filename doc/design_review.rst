@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below was
 shown with a concrete failing case. Findings R1 to R9 come from the first
 round. S1 to S3 come from a second reading of the plan against the
-requirements, in which nothing was run. No requirement was eased.
+requirements, in which nothing was run. S4 covers the port copies added for
+placement after the RTL freeze. No requirement was eased.
 
 The test names are runs of the top-level testbench (``+test=NAME``).
 
@@ -115,3 +116,17 @@ The test names are runs of the top-level testbench (``+test=NAME``).
        integration rule). The block discards every slot whose lane is not
        outstanding.
      - ``reset`` (outstanding beats across a reset, and a stale beat)
+   * - S4
+     - The copies of the retire and launch read pointers and of the retire
+       full flags could differ from their originals after a reset in
+       mid-transfer, so that the port presents one entry while the queue
+       frees the other. Writing control register 0 a cycle after acceptance
+       could split one warp step between the old and the new value.
+     - medium
+     - Each copy is reset by the same reset as its original and updated by
+       the same terms, so both hold the same value on every edge. Both fields
+       of control register 0 change on one edge, and the interface lets a
+       step completed within four cycles of the packet use either value.
+     - ``reset`` (resets in mid-transfer), ``stall`` and ``random`` (ready
+       toggled at random), ``config`` (both fields toggled in mid-traffic),
+       and mutants

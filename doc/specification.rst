@@ -95,6 +95,11 @@ because the router cannot reach their pins without conflicts between them
 (``make pin-access``, routes 11 and 15). The current RTL then synthesizes to
 83,103 cells with the same flops and clock gates, as the AND-OR trees of the
 crossbar take two smaller cells where one of those masters served.
+The copies of the launch and retire read pointers, the retire full flags'
+copies, the registered configuration write and the separate first-beat
+decode (Port timing, Compaction pipeline) give 83,046 cells with 15,787 flops
+and 107 clock gates, against 83,121 cells and 15,780 flops for the RTL before
+them in the same flow.
 
 The table below splits the netlist of commit 3aa8886 by unit. It was generated
 by ``make size-table`` (``scripts/size_table.sh``), which repeats the flow's
@@ -344,6 +349,13 @@ belong to one warp for all of its groups (review finding R1). Each one-hot
 select drives 256 multiplexer bits, so it is held in one copy per 64-bit slice
 and no select net has more than about 70 loads.
 
+The selects of the first beat are decoded apart from the lane positions that
+the crossbar keeps for later beats. A done ray's position lies behind every
+issue beat, and adding that offset is the slowest part of a position, but a
+done ray can be in the first beat only when the warp carries no node or leaf
+ray. The first-beat decode therefore uses the done ray's rank among the done
+rays alone, gated by that condition.
+
 The status of the current beat is registered beside the copies instead of
 being decoded from them, because the 16-lane ORs and the group compare would
 otherwise stand ahead of the banks' write-data selects. The status registers
@@ -570,13 +582,24 @@ Port timing
 Every input goes to a register, with no path from an input port to an output
 port. Every output comes from a register, except the retire outputs, which
 are selected from the two retire output entries by a registered read pointer.
-``issue_ready`` drives the enable of the issue output register through its
-clock gate, because a registered ready would decide one edge too late and
-either duplicate or drop a beat. ``retire_ready`` reaches five flops: the full
-flags of the two retire output entries, the read pointer, the retire queue's
-space flag and ``free_valid``. An entry is loaded only while its full flag is
-clear, so its clock gate does not depend on ``retire_ready``. Every other
-ready is registered before use.
+That pointer and the two full flags that give ``retire_valid`` are copies,
+placed beside the output entries and the east pins, while the originals stand
+with the retire queue's logic. Each copy is updated from its own state by the
+same terms as its original, so the two never differ and synthesis keeps them
+apart. ``issue_ready`` drives the enable of the issue output register through
+its clock gate, because a registered ready would decide one edge too late and
+either duplicate or drop a beat. ``retire_ready`` reaches eight flops: the
+full flags of the two retire output entries and their copies, the read
+pointer and its copy, the retire queue's space flag and ``free_valid``. An
+entry is loaded only while its full flag is clear, so its clock gate does not
+depend on ``retire_ready``. Every other ready is registered before use.
+
+The launch port selects the ray state of its head entry with its own copy of
+the read pointer, beside the entries, and the scheduler reads the warp, lane
+and last bit through the original. A configuration packet is decoded into a
+registered write at the east pins and written to control register 0 on the
+next edge, one cycle after it is accepted, which the interface's four-cycle
+rule allows.
 
 .. list-table::
    :header-rows: 1

@@ -81,6 +81,8 @@ module compaction_planner #(
   logic [2:0]                issue_beats;
   logic [2:0]                retire_beats;
   logic [LANES-1:0][4:0]     position;
+  logic [LANES-1:0][4:0]     first_position;
+  logic [LANES-1:0]          first_beat;
   logic [LANES-1:0][3:0]     destination;
 
   always_ff @(posedge clk) begin
@@ -199,8 +201,16 @@ module compaction_planner #(
 
     assign load_position[l] = (plan_node[l] | plan_leaf[l] | plan_done[l]) ? position[l] : 5'd31;
 
+    // The selects of the first beat leave out the done rays' offset behind
+    // the issue beats, which is the slowest part of a position. A done ray
+    // reaches the first beat only when the warp carries no ray.
+    assign first_position[l] = plan_node[l] ? (plan_compact ? node_base[J] + 5'(node_rank) : keep)
+                             : plan_leaf[l] ? (plan_compact ? node_total + leaf_base[J] + 5'(leaf_rank) : keep)
+                             : done_base[J] + 5'(done_rank);
+    assign first_beat[l] = plan_node[l] | plan_leaf[l] | (plan_done[l] & !(|carried));
+
     for (genvar k = 0; k < 4; k++) begin : gen_slot
-      assign load_select[k][l] = load_position[l] == 5'(k);
+      assign load_select[k][l] = first_beat[l] & (first_position[l] == 5'(k));
     end
 
     assign load_live[l] = plan_compact ? (5'(l) < live_total) : carried[l];

@@ -31,6 +31,9 @@ module launch_port (
   logic              skid_valid_next;
   logic              write_pointer;
   logic              read_pointer;
+  logic              read_pointer_copy;
+  logic              config_pending;
+  logic [1:0]        config_data;
   logic [1:0][5:0]   entry_warp;
   logic [1:0][3:0]   entry_lane;
   logic [1:0]        entry_last;
@@ -43,16 +46,30 @@ module launch_port (
   assign accept = launch_valid & launch_ready;
   assign push = accept & !launch_config;
 
-  // control register 0, written as the packet is accepted
+  // Control register 0 is written one cycle after the packet is accepted,
+  // so that the decode stays beside the east pins and the register beside
+  // the units that read it.
   assign config_write = accept & launch_config & (launch_lane == 4'd0);
+
+  always_ff @(posedge clk) begin
+    config_data <= launch_data[1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      config_pending <= 1'b0;
+    end else begin
+      config_pending <= config_write;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       compact_enable <= 1'b1;
       hit_select <= 1'b0;
-    end else if (config_write) begin
-      compact_enable <= launch_data[0];
-      hit_select <= launch_data[1];
+    end else if (config_pending) begin
+      compact_enable <= config_data[0];
+      hit_select <= config_data[1];
     end
   end
 
@@ -67,11 +84,13 @@ module launch_port (
       skid_valid <= 1'b0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
+      read_pointer_copy <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ head_granted;
+      read_pointer_copy <= read_pointer_copy ^ head_granted;
     end
   end
 
@@ -106,6 +125,9 @@ module launch_port (
   assign head_warp = entry_warp[read_pointer];
   assign head_lane = entry_lane[read_pointer];
   assign head_last = entry_last[read_pointer];
-  assign head_data = entry_data[read_pointer];
+
+  // the ray state is selected by a copy of the read pointer that stands
+  // beside the entries, away from the scheduler that reads the rest
+  assign head_data = entry_data[read_pointer_copy];
 
 endmodule

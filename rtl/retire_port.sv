@@ -50,6 +50,9 @@ module retire_port (
   logic                   write_pointer;
   logic                   write_pointer_next;
   logic                   read_pointer;
+  logic [1:0]             full_copy;
+  logic [1:0]             full_copy_next;
+  logic                   read_pointer_copy;
   logic                   retire;
   logic                   free_clk;
 
@@ -82,7 +85,7 @@ module retire_port (
   assign pointer_next = (push | pop) ? 2'd0 : pointer + 2'(send);
 
   // two output entries, loaded and presented in turn
-  assign retire_valid = full[read_pointer];
+  assign retire_valid = full_copy[read_pointer_copy];
   assign retire = retire_valid & retire_ready;
   assign write_pointer_next = write_pointer ^ send;
 
@@ -104,9 +107,14 @@ module retire_port (
     end
 
     assign full_next[e] = (send & (write_pointer == 1'(e))) | (full[e] & !(retire & (read_pointer == 1'(e))));
+    assign full_copy_next[e] = (send & (write_pointer == 1'(e))) | (full_copy[e] & !(retire & (read_pointer_copy == 1'(e))));
   end
 
-  assign {retire_last, retire_warp, retire_thread, retire_hit} = out_entry[read_pointer];
+  // The outputs are selected by copies of the read pointer and full flags,
+  // which are placed beside the output entries and the east pins. Each copy
+  // is updated from its own state, so synthesis keeps it apart from the
+  // original that the queue logic reads.
+  assign {retire_last, retire_warp, retire_thread, retire_hit} = out_entry[read_pointer_copy];
 
   // space is also set for the edge that sends the last record, to keep one
   // record per cycle across beats. A send waits only for the entry under the
@@ -118,8 +126,10 @@ module retire_port (
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       full <= 2'b00;
+      full_copy <= 2'b00;
     end else begin
       full <= full_next;
+      full_copy <= full_copy_next;
     end
   end
 
@@ -130,6 +140,7 @@ module retire_port (
       space <= 1'b1;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
+      read_pointer_copy <= 1'b0;
       free_valid <= 1'b0;
     end else begin
       queue_valid <= queue_valid_next;
@@ -137,6 +148,7 @@ module retire_port (
       space <= !queue_valid_next | pop_next;
       write_pointer <= write_pointer_next;
       read_pointer <= read_pointer ^ retire;
+      read_pointer_copy <= read_pointer_copy ^ retire;
       free_valid <= retire & retire_last;
     end
   end
