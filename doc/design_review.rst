@@ -5,8 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below was
 shown with a concrete failing case. Findings R1 to R9 come from the first
 round. S1 to S3 come from a second reading of the plan against the
-requirements, in which nothing was run. S4 covers the port copies added for
-placement after the RTL freeze. No requirement was eased.
+requirements, in which nothing was run. S4 is different: it lists the hazards
+that the port copies, added for placement after the RTL freeze, could bring,
+and the runs that cover them. A separate reading of that change worked each
+case cycle by cycle and found no failing one. No requirement was eased.
 
 The test names are runs of the top-level testbench (``+test=NAME``).
 

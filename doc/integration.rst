@@ -68,16 +68,16 @@ valid within its budget after it.
      - SS
      - FF
    * - mean register insertion delay from ``clk``
-     - 420.5 ps
-     - 267.5 ps
+     - 410.8 ps
+     - 260.9 ps
    * - register skew
-     - 63.4 ps
-     - 44.9 ps
+     - 59.6 ps
+     - 41.6 ps
    * - port flops from the mean
-     - -25.2 to +26.6 ps
-     - -17.5 to +18.8 ps
+     - -31.6 to +25.8 ps
+     - -20.4 to +19.7 ps
 
-These figures are those of the tree of route 14 before routing (``make
+These figures are those of tree 18 before routing (route 22, ``make
 clock-report``), and a top level balances its own tree against the insertion
 delay. The Liberty models count from the ``clk`` pin with that delay inside,
 so a top level that uses them clocks the block's pin early by about the

@@ -92,14 +92,13 @@ clock gates.
 
 The flow leaves seventeen AO and OA masters out of synthesis and repair,
 because the router cannot reach their pins without conflicts between them
-(``make pin-access``, routes 11 and 15). The current RTL then synthesizes to
-83,103 cells with the same flops and clock gates, as the AND-OR trees of the
-crossbar take two smaller cells where one of those masters served.
-The copies of the launch and retire read pointers, the retire full flags'
-copies, the registered configuration write and the separate first-beat
-decode (Port timing, Compaction pipeline) give 83,046 cells with 15,787 flops
-and 107 clock gates, against 83,121 cells and 15,780 flops for the RTL before
-them in the same flow.
+(``make pin-access``, routes 11 and 15). The RTL of commit d0e36c1 then
+synthesizes to 83,121 cells with 15,780 flops and 107 clock gates, as the
+AND-OR trees of the crossbar take two smaller cells where one of those
+masters served. The copies of the launch and retire read pointers, the
+retire full flags' copies, the registered configuration write and the
+separate first-beat decode (Port timing, Compaction pipeline) give 83,046
+cells with 15,787 flops and 107 clock gates.
 
 The table below splits the netlist of commit 3aa8886 by unit. It was generated
 by ``make size-table`` (``scripts/size_table.sh``), which repeats the flow's

@@ -115,3 +115,11 @@ keep-outs (10,669) and M2 and M3 shorts (10,553) lead, as before, and M6
 spacing (5,224) comes next. The wire is 2,815,005 um, of which 427,602 um on
 M2 and 580,887 um on M3. The repair passes had not finished when the session
 closed, so the stage was stopped and no routed database was saved.
+
+The stage was run again later from the same global route (8 threads, pinned to
+eight cores). The first pass repeated exactly, 86,732 markers, in 1 h 14 min
+with a peak of 37.3 GB. The first repair pass read 72,673 markers at 40% after
+45 min, so a repair pass takes about two hours on this machine. The stage was
+stopped there, because the port and planner changes of route 22 met setup
+after the tree on the same flow, which makes that route's database the one to
+route.
