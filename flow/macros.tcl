@@ -123,11 +123,13 @@ foreach inst [dict values $lanes] {
 
 # The spine macros block M1 to M4, so wires across the spine pass them on M6
 # alone, and their pins escape only through the strip in front of them (route
-# 4 overflowed there). That strip gets the pin channels' density limit.
+# 4 overflowed there). That strip gets the pin channels' density limit. It
+# reaches past the macro's ends, because the cells that a strip of the macro's
+# own height pushed out crowded its ends and overflowed the route (route 22).
 foreach inst [list $phase_table $lane_map] {
   set box [$inst getBBox]
-  set y1 [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo}]
-  set y2 [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]
+  set y1 [expr {[ord::dbu_to_microns [$box yMin]] - $spine_macro_strip_overhang}]
+  set y2 [expr {[ord::dbu_to_microns [$box yMax]] + $spine_macro_strip_overhang}]
   if {[$inst getOrient] eq "MY"} {
     set x1 [ord::dbu_to_microns [$box xMax]]
     set x2 [expr {$x1 + $spine_macro_pin_strip}]

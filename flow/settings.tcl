@@ -40,6 +40,7 @@ set phase_table_site {21.4 48.6 MY}
 set lane_map_site {-10.6 48.6 R0}
 set channel_density 0.4
 set spine_macro_pin_strip 10
+set spine_macro_strip_overhang 10
 set macro_halo 2.16
 
 # pins

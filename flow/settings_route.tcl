@@ -51,11 +51,10 @@ set congestion_iterations 15
 # overflowed gcells; long bank writes had been laid on M2 and M3.
 set global_route_args {-resistance_aware}
 # repair with the global route's parasitics, ahead of detailed routing, when at
-# most this many gcells stay congested. Route 16 left six, each one track over, at
-# two memory corners (lane 8's bank and the lane map by the west spine side, lane
-# 11's bank top corner on the east); six lie far nearer route 9's one, repaired in
-# minutes, than route 8's 21, whose repair had not ended after an hour.
-set grt_repair_congestion_limit 8
+# most this many gcells stay congested. Route 8's repair with 21 had not ended
+# after an hour, but route 22's with 17, each one to three tracks over at the
+# spine macros' corners, ended in about 75 minutes.
+set grt_repair_congestion_limit 20
 set grt_setup_margin 0
 set grt_repair_tns 100
 set grt_setup_iterations 150
