@@ -68,16 +68,16 @@ valid within its budget after it.
      - SS
      - FF
    * - mean register insertion delay from ``clk``
-     - 410.8 ps
-     - 260.9 ps
+     - 403.7 ps
+     - 257.5 ps
    * - register skew
-     - 59.6 ps
-     - 41.6 ps
+     - 61.4 ps
+     - 48.4 ps
    * - port flops from the mean
-     - -31.6 to +25.8 ps
-     - -20.4 to +19.7 ps
+     - -24.3 to +26.1 ps
+     - -19.0 to +23.3 ps
 
-These figures are those of tree 18 before routing (route 22, ``make
+These figures are those of tree 19 before routing (route 23, ``make
 clock-report``), and a top level balances its own tree against the insertion
 delay. The Liberty models count from the ``clk`` pin with that delay inside,
 so a top level that uses them clocks the block's pin early by about the

@@ -498,6 +498,22 @@ views, so every figure here is an estimate.
      - 4 (1 gcell)
      - not run
      - not recorded
+   * - :doc:`route-22`
+     - global route with repair (limit raised to 20 congested gcells) after the port copies and the first-beat decode (placement 30, tree 18)
+     - -47.0 (-144.4 before repair)
+     - -0.59
+     - +8.4 SS, +10.0 FF
+     - 20 (17 gcells)
+     - not run
+     - not recorded
+   * - :doc:`route-23`
+     - global route with repair (placement 31, tree 19), pin strips past the spine macros' ends
+     - -58.5 (-18.1 before repair)
+     - -0.51
+     - +18.3 SS, +5.8 FF
+     - 0 (3 single-track gcells after repair)
+     - not run
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.

@@ -46,19 +46,30 @@ the bank write data, which reaches each bank over one unrepeated wire
 (route 19). The timer had applied no slew limit to the memories' inputs,
 since their Liberty gives 227 ps only as a library default; with that limit
 set for the whole design in the SDC, repair ends at -84.1 ps over 471
-endpoints, TNS -8.7 ns, with hold met at both corners (route 20). Its detailed route left 86,732
-markers after the first pass, and its repair passes did not finish in the
-session. No database of the current flow has been through the whole
-detailed route, the ECO stage or sign-off, so the routing, DRC, LVS, drop
-and slack rows of the sign-off still read route-1.
+endpoints, TNS -8.7 ns, with hold met at both corners (route 20). Its
+detailed route left 86,732 markers after the first pass, and a repair pass
+takes about two hours. The retire and launch ports then got copies of their
+read pointers beside their entries, the configuration write a register at
+the east pins, and the planner a first-beat select decode without the done
+rays' offset (commit c8a7fa6): placement meets setup, the tree reads -15.6
+ps over 18 endpoints and the repaired global route -47.0 ps over 53
+(route 22). Pin strips that reach past the spine macros' ends took the
+global route from 17 congested gcells to none, and after repair it reads
+-58.5 ps over 28 endpoints with hold met (route 23). No
+database of the current flow has been through the whole detailed route,
+the ECO stage or sign-off, so the routing, DRC, LVS, drop and slack rows of
+the sign-off still read route-1.
 
 ## Targets and results
 
 Routed and sign-off figures come from run route-1 and the complete sign-off
 run on it, made on commit 3cb80ae (RTL) with the stages of commit d92b73e;
-`runs/signoff.csv` holds its figures. Current figures come from placement 29, tree 17
-and route 20 in `runs/route-20.rst` (stages and constraints of commit
-25aa118), placement 27 and tree 15 in `runs/route-16.rst` (commit a8136a0),
+`runs/signoff.csv` holds its figures. Current figures come from placement 31,
+tree 19 and route 23 in `runs/route-23.rst` (RTL of commit c8a7fa6, stages of
+commit 164156d), placement 30, tree 18 and route 22 in `runs/route-22.rst`
+(the same RTL, stages of commit c8a7fa6), placement 29, tree 17
+and route 20 in `runs/route-20.rst` (RTL of commit d0e36c1, stages and
+constraints of commit 25aa118), placement 27 and tree 15 in `runs/route-16.rst` (commit a8136a0),
 tree 16 and route 19 in `runs/route-19.rst` (commit 19dbf67), all on the RTL
 of commit d0e36c1, and from placement 23, tree 14 and routes 12 to 14 on the
 stages of commits 4998a50 and a2e535d before them (runs of 8 threads). Function figures (bench, coverage, mutants) are those of
@@ -67,28 +78,28 @@ commit d0e36c1.
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
 | setup at SS, routed | no violation | -420 ps, 6,905 endpoints | sign-off, route-1 | open |
-| setup at SS after global route and repair | no violation | current flow: -84.1 ps, TNS -8.7 ns, 471 endpoints (route 20; -248.0 ps before repair); -157.4 ps, 1,384 endpoints without the transition limit (route 19); before the first-pass changes -9.8 ps, TNS -0.34 ns, 110 endpoints (route 12) | runs/route-20, route-19, route-12 | open |
-| setup at SS after the tree | no violation | -71.1 ps, TNS -72.1 ns, 2,209 endpoints (tree 17); -63.8 ps, TNS -22.9 ns, 1,104 endpoints without the transition limit (tree 15) | runs/route-20, route-16 | open |
+| setup at SS after global route and repair | no violation | current flow: -58.5 ps, TNS -0.51 ns, 28 endpoints (route 23; -18.1 ps before repair, -0.7 ps before the hold repair); -47.0 ps, TNS -0.59 ns, 53 endpoints (route 22); -84.1 ps, TNS -8.7 ns, 471 endpoints before the port copies (route 20); -157.4 ps, 1,384 endpoints without the transition limit (route 19); before the first-pass changes -9.8 ps, TNS -0.34 ns, 110 endpoints (route 12) | runs/route-23, route-22, route-20, route-19, route-12 | open |
+| setup at SS after the tree | no violation | -7.5 ps, TNS -0.06 ns, 13 endpoints (tree 19); -15.6 ps, 18 endpoints (tree 18); -71.1 ps, TNS -72.1 ns, 2,209 endpoints before the port copies (tree 17); -63.8 ps, TNS -22.9 ns, 1,104 endpoints without the transition limit (tree 15) | runs/route-23, route-22, route-20, route-16 | open |
 | hold at SS and FF, routed | no violation | -107 ps SS, -111 ps FF | sign-off, route-1 | open |
-| hold at SS and FF after global route and repair | no violation | +11.6 ps SS, +2.8 ps FF (route 20); +10.2 ps SS, +3.9 ps FF (route 19) | runs/route-20, route-19 | met before detailed routing |
+| hold at SS and FF after global route and repair | no violation | +18.3 ps SS, +5.8 ps FF (route 23); +8.4 ps SS, +10.0 ps FF (route 22); +11.6 ps SS, +2.8 ps FF (route 20); +10.2 ps SS, +3.9 ps FF (route 19) | runs/route-23, route-22, route-20, route-19 | met before detailed routing |
 | hold at SS and FF after the tree | no violation | +10.1 ps SS, +8.2 ps FF, 1,957 hold cells (tree 14) | runs/route-12 | met before routing |
-| placed setup at SS | within 5% of the period, ideal clocks | -52.2 ps, TNS -0.32 ns, 49 endpoints after repair (placement 29); -71.7 ps, TNS -13.0 ns, 547 endpoints without the transition limit (placement 27) | runs/route-20, route-16 | open |
+| placed setup at SS | within 5% of the period, ideal clocks | met after repair (placements 30 and 31); -52.2 ps, TNS -0.32 ns, 49 endpoints before the port copies (placement 29); -71.7 ps, TNS -13.0 ns, 547 endpoints without the transition limit (placement 27) | runs/route-23, route-22, route-20 | met |
 | throughput | at least 4000 rays per 1000 cycles | 4000 | sign-off bench | met |
 | compaction latency | at most 6 cycles | 5 | sign-off bench | met |
 | coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off coverage | met |
 | mutants | sign-off's bars (85% overall, 70% control) | 90% overall, 95% control, four survivors that no port can observe | sign-off mutants | met |
 | gate-level simulation, equivalence, RTL match | pass | pass on route-1 | sign-off gatesim, equiv, rtl | met on route-1 |
-| size | 75,174 cells after synthesis (frozen netlist) | 83,103 synthesized without the seventeen AO/OA masters (75,174 with them), 102,340 after the tree and hold repair (tree 15) | specification, Size; runs/route-16 | met |
+| size | 75,174 cells after synthesis (frozen netlist) | 83,046 synthesized without the seventeen AO/OA masters on the current RTL (75,174 with them on the frozen RTL), 102,340 after the tree and hold repair (tree 15) | specification, Size; runs/route-16 | met |
 | utilization | 46% | 45.98% floorplan on the frozen outline, 49.9% placed | specification, Floorplan; runs/route-12 | met |
 | SLVT share | at most 28% of cells | 8.5% after the tree (tree 15) | runs/route-16 | met |
 | scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 984, flush passes on the route-1 final netlist and on the placed database | `make scan-shift` | met |
-| global route | no overflow | current flow: 2 tracks over in 2 gcells (route 20), 4 in 1 gcell (route 19); no overflow before the first-pass changes (route 12) | runs/route-20, route-19, route-12 | open |
-| clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 17: -30.2 to +24.1 ps SS, -18.8 to +18.6 ps FF, skew 63.4 ps SS and 40.4 ps FF, insertion 412.4 ps; tree 16: skew 59.5 ps SS, insertion 403.1 ps | runs/route-20, route-19, `make clock-report` | met before routing |
+| global route | no overflow | current flow: no overflow on the first route, three gcells one track over after repair (route 23); 17 congested gcells before the strips past the spine macros (route 22); 2 tracks over in 2 gcells (route 20), 4 in 1 gcell (route 19); no overflow before the first-pass changes (route 12) | runs/route-23, route-22, route-20, route-19, route-12 | open |
+| clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 19: -24.3 to +26.1 ps SS, -19.0 to +23.3 ps FF, skew 61.4 ps SS and 48.4 ps FF, insertion 403.7 ps; tree 18: -31.6 to +25.8 ps SS, -20.4 to +19.7 ps FF, skew 59.6 ps SS and 41.6 ps FF, insertion 410.8 ps; tree 17: -30.2 to +24.1 ps SS, -18.8 to +18.6 ps FF, skew 63.4 ps SS and 40.4 ps FF, insertion 412.4 ps; tree 16: skew 59.5 ps SS, insertion 403.1 ps | runs/route-23, route-22, route-20, `make clock-report` | met before routing |
 | detailed route | no marker | current flow: 86,732 after the first pass, repair passes not finished (route 20); route 13: 10,278 after three repair passes (99,122 after the first pass, repeated by route 14); first pass on the placed database 84,683, 80,445 without OA22x2 and 73,404 with the stacks on the tracks | runs/route-20, route-13, route-14, route-15 | open |
 | DRC, LVS | SIGNOFF PASS | 3,763 judged DRC markers, 1,602 shorted nets | sign-off drc, lvs | open |
 | static IR drop | at most 3% per rail | VDD 6.4%, VSS 29.5% (route-1); the current grid reads 5.5% and 6.6% in the flow's estimate at a uniform toggle rate | sign-off ir; runs/placement-17 | open |
 | clock slew and port skew | sign-off's bars | 146 ps slew, 93 ps port skew | sign-off clocks, route-1 | open |
-| signal slew | Liberty's limit, and 227 ps on every pin in the SDC | 643 pins over at SS, worst 711 ps (route-1); 85 pins over 227 ps after the global route's repair, 41 of them banks' write data, worst 508.1 ps (route 20) | sign-off electrical; runs/route-20 | open |
+| signal slew | Liberty's limit, and 227 ps on every pin in the SDC | 643 pins over at SS, worst 711 ps (route-1); 35 pins over, worst 340.3 ps (route 23); 58 pins over, worst 704.5 ps at a bank's write data (route 22); 85 pins over 227 ps, worst 508.1 ps (route 20) | sign-off electrical; runs/route-23, route-22, route-20 | open |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, pin tables, read back | built and read back on route 14's first pass: inputs equal to the block's slack, output setup within 4.3 ps of the block, output hold optimistic by up to 85.5 ps | doc/views.rst, `make views-check` | open (no closing database) |
 | wing track use | within the tracks of each cut | at most 67.3% of M4 and M6 on the first pass of route 14; 58.7% on route 1 | doc/bus_plan.rst | met on an unfinished route |
 | sign-off at both corners | SIGNOFF PASS | SIGNOFF FAIL | sign-off, route-1 | open |
@@ -187,6 +198,23 @@ timing figure is an estimate.
 - `make endpoint-classes` groups a stage's failing setup endpoints by name,
   and `make guide-layers` sums the global route's guides by layer; each
   fails on a missing database or one without guides.
+- The retire port selects its outputs and `retire_valid` with copies of its
+  read pointer and full flags beside the output entries, the launch port
+  selects its head ray state with its own copy of the read pointer, a
+  configuration write is registered at the east pins, and the planner
+  decodes the first beat's selects without the done rays' offset (commit
+  c8a7fa6). Route 20's worst classes (`retire_warp`, the select copies,
+  `compact_enable`, the launch pointer's bank write data) are gone: the
+  tree went from -71.1 ps over 2,209 endpoints to -15.6 ps over 18, and the
+  repaired global route from -84.1 ps over 471 to -47.0 ps over 53 (runs/
+  route-22). The bench, coverage and mutants pass as before, seven hand
+  mutants of the new lines fail the bench, a Yosys equivalence proof holds
+  for the planner, and design review S4 lists the hazards.
+- The spine macros' pin strips reach 10 um past the macros' ends, so the
+  cells that the strips push out no longer crowd the macros' corners: the
+  global route went from 17 congested gcells to none (runs/route-23). The
+  stage repairs with up to 20 congested gcells, since 17 took about 75
+  minutes (route 22).
 
 ## Open
 
@@ -194,24 +222,23 @@ timing figure is an estimate.
   three repair passes (2 h 15 min, 38.2 GB), led by M3 shorts and M6 spacing
   beside the rail-to-M9 via stacks. The flow now leaves out OA22x2 and puts
   the stacks' pads on the routing tracks, which cut the first pass on the
-  placed database by 5% and 13%, each judged alone (runs/route-15). On the
-  current flow the first pass left 86,732 markers in 1 h 29 min (route 20),
-  against route 13's 99,122, and its repair passes did not finish in the
-  session, so no routed database of the current flow exists. M2 end-of-line
-  keep-outs (10,669 on that pass) remain the largest class. No ECO stage or
+  placed database by 5% and 13%, each judged alone (runs/route-15). On
+  route 20's global route the first pass left 86,732 markers in 1 h 14 min to
+  1 h 29 min at 8 threads, against route 13's 99,122, and a repair pass took
+  about two hours, so the stage (first pass and three repair passes) needs
+  more than six hours at that rate. No routed database of the current
+  netlist exists. M2 end-of-line keep-outs (10,669 on that pass) remain the
+  largest class. The routing stages now run at 14 threads. No ECO stage or
   sign-off has run on the current flow.
-- Setup at the global route of the current flow is -84.1 ps over 471
-  endpoints after repair, TNS -8.7 ns (route 20). The launch and retire
-  ports' control registers stand beside the scheduler at the west side of
-  the spine, while their pins and data entries are at the east edge:
-  `retire_warp` (-84.1 ps) runs from the retire port's read pointer across
-  the block, and the launch port's configuration registers are decoded from
-  east-edge inputs 240 um away (-64.0 ps). The crossbar's select copies
-  (102 endpoints, -72.5 ps) are a 22-cell path from the planner's node
-  count, and the bank write data follow (235 endpoints, -51.9 ps). The
-  global route's incremental routes after repair leave 85 pins over the
-  227 ps transition limit. Placed setup with ideal clocks (-52.2 ps on
-  placement 29) misses the project's 5% of the period.
+- Setup at the global route is -58.5 ps over 28 endpoints after repair
+  (route 23), after -0.7 ps before its hold repair, and -47.0 ps over 53
+  endpoints on route 22. Route 22's classes are the return
+  register's warp to the scheduler's completion flags (23 endpoints), the
+  east inputs into the launch and retire control flops beside the scheduler
+  (`retire_ready` to the retire queue's space flag, read pointer and full
+  flags, `launch_valid` to the launch queue and the configuration write),
+  and 16 bank write data pins. The global route's incremental routes leave
+  pins over the 227 ps transition limit (35 on route 23, 58 on route 22), most of them bank write data, for the ECO stage's repair_design.
 - The hand-off views are built by `make views` and read back by `make
   views-check`, but only on route 14's first pass, which is not a closing
   database (doc/views.rst). The models' output hold is optimistic, they
