@@ -63,8 +63,19 @@ ps over 28 endpoints, leaving three gcells one track over at the lane map's
 north end (x 196 to 204 um, y 75 to 93 um). The hold repair and its route
 are therefore the next thing to read on this database: the tree's FF hold
 after repair was +3.1 ps (tree 18: +8.3 ps), with 2,909 hold buffers
-against 2,278. The classes of the repaired database were not read before
-the results were recorded.
+against 2,278. Read back from the saved database (``make endpoint-classes``),
+the figures equal the stage's own, and all but seven failing endpoints are
+bank write data, whose wires the last incremental route laid again:
+
+::
+
+   classes slow: setup WNS -58.5 TNS -509.9, hold WNS 18.3 TNS 0.0
+   class                                                     count    worst
+   gen_lane[*].u_bank.u_sram.u_macro/wd_in[*]                   21    -58.5
+   gate_clone_N/ENA                                              3     -1.8
+   u_crossbar.beat_target[*]$_SDFFE_PNNP_/D                      2     -1.6
+   u_crossbar.beat_moved[*]$_DFFE_PP_/D                          1     -1.4
+   u_retire.read_pointer_copy$_SDFF_PNN_/D                       1     -0.7
 
 This global route is the current flow's best starting point for detailed
 routing: no overflow on the first route, three single-track gcells after

@@ -231,7 +231,8 @@ timing figure is an estimate.
   largest class. The routing stages now run at 14 threads. No ECO stage or
   sign-off has run on the current flow.
 - Setup at the global route is -58.5 ps over 28 endpoints after repair
-  (route 23), after -0.7 ps before its hold repair, and -47.0 ps over 53
+  (route 23), 21 of them bank write data laid again by the route after the
+  hold repair, against -0.7 ps before that repair, and -47.0 ps over 53
   endpoints on route 22. Route 22's classes are the return
   register's warp to the scheduler's completion flags (23 endpoints), the
   east inputs into the launch and retire control flops beside the scheduler
