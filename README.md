@@ -20,11 +20,12 @@ placement picture of placement 21 (runs/route-9, the current floorplan) is
 The design is **not signed off**. The first full pass reached a routed GDS,
 and the complete `signoff run` on it (both modes, SS, TT and FF) ends in
 SIGNOFF FAIL. Every miss of that run stands in `signoff/pending`. The RTL was
-frozen after that pass, and four changes followed, each with a report or a
+frozen after that pass, and five changes followed, each with a report or a
 failing test as its reason: the gate enables (commit dd41325), the
 scheduler's fairness (1b4c896), the retire port's two output entries
-(06d06f6), and the crossbar's registered beat status and bank targets
-(9134813, d0e36c1). The flow leaves out seventeen AO and OA masters
+(06d06f6), the crossbar's registered beat status and bank targets
+(9134813, d0e36c1), and the port copies with the first-beat decode
+(c8a7fa6). The flow leaves out seventeen AO and OA masters
 whose own pins the router cannot reach without conflicts (runs/pin-access,
 route-11, route-15), and the rail-to-M9 via stacks stand on the routing
 tracks of M2 to M7. On the placed database the router's first pass fell from
@@ -73,7 +74,7 @@ constraints of commit 25aa118), placement 27 and tree 15 in `runs/route-16.rst` 
 tree 16 and route 19 in `runs/route-19.rst` (commit 19dbf67), all on the RTL
 of commit d0e36c1, and from placement 23, tree 14 and routes 12 to 14 on the
 stages of commits 4998a50 and a2e535d before them (runs of 8 threads). Function figures (bench, coverage, mutants) are those of
-commit d0e36c1.
+commit c8a7fa6.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
