@@ -13,6 +13,7 @@ STAMP := scripts/stamp.sh
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 PLACE_INPUTS := flow/settings_place.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS := flow/corners.tcl flow/settings_route.tcl $(PLACE_INPUTS)
+ECO_INPUTS := $(ROUTE_INPUTS) flow/settings_eco.tcl
 
 # synthesis through ORFS; DFFHQx4 has no scan twin, the platform's list bars the clock
 # gates, and the AO/OA masters are those of dont_use_cells in flow/settings.tcl
@@ -22,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 ORFS_NETLIST := $(BUILD)/orfs/results/asap7/scampi_lsc/base/1_2_yosys.v
 
 .PHONY: all synth floorplan place report outline check-floorplan check-floorplan-cases early clean
-.PHONY: cts route eco final gds clock-report layout-picture
+.PHONY: cts route eco route-repair final gds clock-report layout-picture
 
 all: place check-floorplan
 
@@ -54,8 +55,9 @@ $(eval $(call stage,cts,stage-detail_place,4_1_cts.odb,$(ROUTE_INPUTS) flow/gate
 $(eval $(call stage,cts_repair,stage-cts,4_cts.odb,$(ROUTE_INPUTS)))
 $(eval $(call stage,global_route,stage-cts_repair,5_1_grt.odb,$(ROUTE_INPUTS)))
 $(eval $(call stage,detail_route,stage-global_route,5_route.odb,$(ROUTE_INPUTS),$(OPENROAD_ROUTE)))
-$(eval $(call stage,eco,stage-detail_route,5_2_eco.odb,$(ROUTE_INPUTS),$(OPENROAD_ROUTE)))
-$(eval $(call stage,finish,stage-eco,6_final.odb,$(ROUTE_INPUTS)))
+$(eval $(call stage,eco,stage-detail_route,5_2_eco.odb,$(ECO_INPUTS),$(OPENROAD_ROUTE)))
+$(eval $(call stage,route_repair,stage-eco,5_3_route_repair.odb,$(ECO_INPUTS),$(OPENROAD_ROUTE)))
+$(eval $(call stage,finish,stage-route_repair,6_final.odb,$(ROUTE_INPUTS)))
 
 floorplan: stage-taps
 
@@ -68,7 +70,7 @@ report: stage-detail_place
 	@grep -A 5 '^summary' $(BUILD)/reports/3_place.rpt
 
 # bus lengths and wing track use, from detailed routing or else from the global-route guides
-ROUTED_ODB ?= $(BUILD)/5_route.odb
+ROUTED_ODB ?= $(BUILD)/6_final.odb
 
 .PHONY: bus-plan bus-plan-cases
 bus-plan:
@@ -83,6 +85,8 @@ cts: stage-cts_repair
 route: stage-detail_route
 
 eco: stage-eco
+
+route-repair: stage-route_repair
 
 final: stage-finish
 
@@ -244,7 +248,7 @@ ci: function x-check check-floorplan check-floorplan-cases early
 .PHONY: signoff
 signoff: gds check-floorplan x-check clock-report
 	$(MAKE) scan-shift scan-shift-cases bus-plan
-	signoff run signoff/scampi_lsc.toml --out build/signoff/scampi_lsc -j $(THREADS)
+	signoff run signoff/scampi_lsc.toml --out build/signoff/scampi_lsc -j $(THREADS) --record
 
 clean:
 	rm -rf $(BUILD)

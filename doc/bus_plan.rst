@@ -261,7 +261,7 @@ Measurement
 -----------
 
 ``scripts/bus_plan.tcl`` measures the buses and cuts on a routed database. It
-is run as ``make bus-plan``, which reads ``$(BUILD)/5_route.odb`` unless
+is run as ``make bus-plan``, which reads ``$(BUILD)/6_final.odb`` unless
 ``ROUTED_ODB`` names another database. It prints the tables and writes
 ``reports/bus_plan_segments.csv`` and ``reports/bus_plan_cuts.csv`` in the
 build folder.

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/settings_eco.tcl
 load_stage 5_route.odb
 
 # parasitics extracted after the route was saved; the kit has one set of rules

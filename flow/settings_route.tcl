@@ -65,13 +65,6 @@ set antenna_iterations 5
 # the ECO stage's route goes on from there.
 set droute_end_iteration 3
 
-# ECO on the routed database, with extracted parasitics
-set eco_setup_margin 5
-set eco_repair_tns 100
-set eco_setup_iterations 200
-set eco_hold_margin 10
-set eco_droute_end_iteration 10
-
 # finishing
 # both flavours: a gap beside SLVT cells takes SLVT fill only (DPL-0050 otherwise)
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
