@@ -55,8 +55,9 @@ $(eval $(call stage,cts,stage-detail_place,4_1_cts.odb,$(ROUTE_INPUTS) flow/gate
 $(eval $(call stage,cts_repair,stage-cts,4_cts.odb,$(ROUTE_INPUTS)))
 $(eval $(call stage,global_route,stage-cts_repair,5_1_grt.odb,$(ROUTE_INPUTS)))
 $(eval $(call stage,detail_route,stage-global_route,5_route.odb,$(ROUTE_INPUTS),$(OPENROAD_ROUTE)))
-$(eval $(call stage,eco,stage-detail_route,5_2_eco.odb,$(ECO_INPUTS),$(OPENROAD_ROUTE)))
-$(eval $(call stage,route_repair,stage-eco,5_3_route_repair.odb,$(ECO_INPUTS),$(OPENROAD_ROUTE)))
+$(eval $(call stage,eco,stage-detail_route,5_2_eco.odb,$(ECO_INPUTS)))
+$(eval $(call stage,eco_route,stage-eco,5_3_eco_route.odb,$(ECO_INPUTS),$(OPENROAD_ROUTE)))
+$(eval $(call stage,route_repair,stage-eco_route,5_4_route_repair.odb,$(ECO_INPUTS),$(OPENROAD_ROUTE)))
 $(eval $(call stage,finish,stage-route_repair,6_final.odb,$(ROUTE_INPUTS)))
 
 floorplan: stage-taps
@@ -84,7 +85,7 @@ cts: stage-cts_repair
 
 route: stage-detail_route
 
-eco: stage-eco
+eco: stage-eco stage-eco_route
 
 route-repair: stage-route_repair
 

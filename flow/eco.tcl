@@ -10,14 +10,16 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 report_corners routed
 
-# each net's pins and their places, to find the nets that the repairs touch
+# each net's pins, their masters and places, to find the nets that the repairs
+# touch; a resized cell keeps its name and place but not its pin shapes
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set places {}
     foreach pin [$net getITerms] {
-      lappend places [[$pin getInst] getName] [[$pin getMTerm] getName] [[$pin getInst] getLocation]
+      set inst [$pin getInst]
+      lappend places [$inst getName] [[$inst getMaster] getName] [[$pin getMTerm] getName] [$inst getLocation]
     }
     dict set pins [$net getName] $places
   }
@@ -64,47 +66,7 @@ dict for {name places} $after {
 puts "eco: $touched nets to route again"
 global_route -end_incremental
 
-# A pin next to the changes can lose its access point (DRT-1231) although its
-# net was not touched. That net's wire is destroyed as well and the route run
-# again. The error carries only its number, so the pin is read from the output.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -droute_end_iter $eco_droute_end_iteration \
-                       -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {No access point for (\S+)/([^/\s]+) } $output]
-  if {$message ne "DRT-1231" || $pins eq {} || [incr attempts] > 4} {
-    error $message
-  }
-  foreach {line inst_name term_name} $pins {
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "$message: no instance $inst_name"
-    }
-    set net [[$inst findITerm $term_name] getNet]
-    puts "eco: no access point at $inst_name/$term_name, net [$net getName] routed again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-set markers 0
-if {[file exists $build/reports/5_2_eco_drc.rpt]} {
-  set file [open $build/reports/5_2_eco_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $file]]
-  close $file
-}
-puts "eco detailed route: $markers DRC markers"
+report_corners repaired
 
+# the guides of the rerouted nets are saved with the database for the ECO route
 save_stage 5_2_eco.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_2_eco.spef
-}
-report_corners eco

@@ -43,9 +43,18 @@ foreach view $views {
 read_db $odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-source $platform/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+# extracted parasitics of a routed database when CLOCK_SPEF names them
+if {[info exists ::env(CLOCK_SPEF)]} {
+  if {![file exists $::env(CLOCK_SPEF)]} {
+    puts "FAIL  $::env(CLOCK_SPEF) is missing"
+    exit 1
+  }
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
 
 # latency is the mean of the early and late arrival of the rising edge
 proc latency {pin} {

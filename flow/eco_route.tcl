@@ -1,0 +1,50 @@
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/settings_eco.tcl
+load_stage 5_2_eco.odb
+
+# A pin next to the changes can lose its access point (DRT-1231) although its
+# net was not touched. That net's wire is destroyed as well and the route run
+# again. The error carries only its number, so the pin is read from the output.
+# The route runs apart from the ECO's timer, whose parasitics would take about
+# 4 GB beside the router's 40 GB at 14 threads.
+proc pin_net {inst_name term_name} {
+  set block [ord::get_db_block]
+  foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      return [[$inst findITerm $term_name] getNet]
+    }
+  }
+  error "DRT-1231: no instance $inst_name"
+}
+
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter $eco_droute_end_iteration \
+                       -output_drc $build/reports/5_3_eco_route_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline -line {Pin (\S+)/([^/\s]+) does not have access point} $output]
+  if {$message ne "DRT-1231" || $pins eq {} || [incr attempts] > 4} {
+    error $message
+  }
+  foreach {line inst_name term_name} $pins {
+    set net [pin_net $inst_name $term_name]
+    puts "eco route: no access point at $inst_name/$term_name, net [$net getName] routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+set markers 0
+if {[file exists $build/reports/5_3_eco_route_drc.rpt]} {
+  set file [open $build/reports/5_3_eco_route_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts "eco route: $markers DRC markers"
+
+save_stage 5_3_eco_route.odb
