@@ -514,6 +514,14 @@ views, so every figure here is an estimate.
      - 0 (3 single-track gcells after repair)
      - not run
      - not recorded
+   * - :doc:`route-24`
+     - detailed route of route 23 (first pass and three repair passes), then an ECO repair whose route stopped on DRT-1231
+     - -144.4 routed and extracted; -51.8 after the ECO's repair, not routed
+     - -164.7 routed; -7.3 after the ECO's repair
+     - +13.1 SS, -5.1 FF routed (6 endpoints); +10.0 after the ECO's repair
+     - 0 (route 23's global route)
+     - 8,791 router markers after the third repair pass (90,949 after the first pass)
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.

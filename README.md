@@ -56,16 +56,25 @@ rays' offset (commit c8a7fa6): placement meets setup, the tree reads -15.6
 ps over 18 endpoints and the repaired global route -47.0 ps over 53
 (route 22). Pin strips that reach past the spine macros' ends took the
 global route from 17 congested gcells to none, and after repair it reads
--58.5 ps over 28 endpoints with hold met (route 23). No
-database of the current flow has been through the whole detailed route,
-the ECO stage or sign-off, so the routing, DRC, LVS, drop and slack rows of
-the sign-off still read route-1.
+-58.5 ps over 28 endpoints with hold met (route 23). Its detailed route
+(route 24) left 8,791 markers after three repair passes in 3 h 3 min at 14
+threads. Read with extracted parasitics it is at -144.4 ps over 4,659
+endpoints, most of them bank write data, and the tree's register skew is
+102.5 ps against 88.9, since the large register arrays at the block's ends
+are clocked about 30 ps later than the tree's estimate. The ECO's repair
+took setup to -51.8 ps over 816 endpoints, but its route stopped on
+DRT-1231, which showed three faults of the ECO stage, now fixed (commit
+31f0e5d). No database of the current flow has been through the ECO route,
+finish or sign-off, so the routing, DRC, LVS, drop and slack rows of the
+sign-off still read route-1.
 
 ## Targets and results
 
 Routed and sign-off figures come from run route-1 and the complete sign-off
 run on it, made on commit 3cb80ae (RTL) with the stages of commit d92b73e;
-`runs/signoff.csv` holds its figures. Current figures come from placement 31,
+`runs/signoff.csv` holds its figures. Current figures come from route 24's
+detailed route and ECO repair in `runs/route-24.rst` (route 23's database,
+ECO of commit 676063c), placement 31,
 tree 19 and route 23 in `runs/route-23.rst` (RTL of commit c8a7fa6, stages of
 commit 164156d), placement 30, tree 18 and route 22 in `runs/route-22.rst`
 (the same RTL, stages of commit c8a7fa6), placement 29, tree 17
@@ -78,10 +87,10 @@ commit c8a7fa6.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
-| setup at SS, routed | no violation | -420 ps, 6,905 endpoints | sign-off, route-1 | open |
+| setup at SS, routed | no violation | current flow: -144.4 ps, TNS -164.7 ns, 4,659 endpoints with extracted parasitics, -51.8 ps over 816 endpoints after the ECO's repair, not yet routed (route 24); -420 ps, 6,905 endpoints (sign-off, route-1) | runs/route-24; sign-off, route-1 | open |
 | setup at SS after global route and repair | no violation | current flow: -58.5 ps, TNS -0.51 ns, 28 endpoints (route 23; -18.1 ps before repair, -0.7 ps before the hold repair); -47.0 ps, TNS -0.59 ns, 53 endpoints (route 22); -84.1 ps, TNS -8.7 ns, 471 endpoints before the port copies (route 20); -157.4 ps, 1,384 endpoints without the transition limit (route 19); before the first-pass changes -9.8 ps, TNS -0.34 ns, 110 endpoints (route 12) | runs/route-23, route-22, route-20, route-19, route-12 | open |
 | setup at SS after the tree | no violation | -7.5 ps, TNS -0.06 ns, 13 endpoints (tree 19); -15.6 ps, 18 endpoints (tree 18); -71.1 ps, TNS -72.1 ns, 2,209 endpoints before the port copies (tree 17); -63.8 ps, TNS -22.9 ns, 1,104 endpoints without the transition limit (tree 15) | runs/route-23, route-22, route-20, route-16 | open |
-| hold at SS and FF, routed | no violation | -107 ps SS, -111 ps FF | sign-off, route-1 | open |
+| hold at SS and FF, routed | no violation | current flow: +13.1 ps SS, -5.1 ps FF over 6 endpoints with extracted parasitics, +10.0 ps after the ECO's repair (route 24); -107 ps SS, -111 ps FF (sign-off, route-1) | runs/route-24; sign-off, route-1 | open |
 | hold at SS and FF after global route and repair | no violation | +18.3 ps SS, +5.8 ps FF (route 23); +8.4 ps SS, +10.0 ps FF (route 22); +11.6 ps SS, +2.8 ps FF (route 20); +10.2 ps SS, +3.9 ps FF (route 19) | runs/route-23, route-22, route-20, route-19 | met before detailed routing |
 | hold at SS and FF after the tree | no violation | +10.1 ps SS, +8.2 ps FF, 1,957 hold cells (tree 14) | runs/route-12 | met before routing |
 | placed setup at SS | within 5% of the period, ideal clocks | met after repair (placements 30 and 31); -52.2 ps, TNS -0.32 ns, 49 endpoints before the port copies (placement 29); -71.7 ps, TNS -13.0 ns, 547 endpoints without the transition limit (placement 27) | runs/route-23, route-22, route-20 | met |
@@ -95,12 +104,12 @@ commit c8a7fa6.
 | SLVT share | at most 28% of cells | 8.5% after the tree (tree 15) | runs/route-16 | met |
 | scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 984, flush passes on the route-1 final netlist and on the placed database | `make scan-shift` | met |
 | global route | no overflow | current flow: no overflow on the first route, three gcells one track over after repair (route 23); 17 congested gcells before the strips past the spine macros (route 22); 2 tracks over in 2 gcells (route 20), 4 in 1 gcell (route 19); no overflow before the first-pass changes (route 12) | runs/route-23, route-22, route-20, route-19, route-12 | open |
-| clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 19: -24.3 to +26.1 ps SS, -19.0 to +23.3 ps FF, skew 61.4 ps SS and 48.4 ps FF, insertion 403.7 ps; tree 18: -31.6 to +25.8 ps SS, -20.4 to +19.7 ps FF, skew 59.6 ps SS and 41.6 ps FF, insertion 410.8 ps; tree 17: -30.2 to +24.1 ps SS, -18.8 to +18.6 ps FF, skew 63.4 ps SS and 40.4 ps FF, insertion 412.4 ps; tree 16: skew 59.5 ps SS, insertion 403.1 ps | runs/route-23, route-22, route-20, `make clock-report` | met before routing |
-| detailed route | no marker | current flow: 86,732 after the first pass, repair passes not finished (route 20); route 13: 10,278 after three repair passes (99,122 after the first pass, repeated by route 14); first pass on the placed database 84,683, 80,445 without OA22x2 and 73,404 with the stacks on the tracks | runs/route-20, route-13, route-14, route-15 | open |
+| clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 19: -24.3 to +26.1 ps SS, -19.0 to +23.3 ps FF, skew 61.4 ps SS and 48.4 ps FF, insertion 403.7 ps; tree 18: -31.6 to +25.8 ps SS, -20.4 to +19.7 ps FF, skew 59.6 ps SS and 41.6 ps FF, insertion 410.8 ps; tree 17: -30.2 to +24.1 ps SS, -18.8 to +18.6 ps FF, skew 63.4 ps SS and 40.4 ps FF, insertion 412.4 ps; tree 16: skew 59.5 ps SS, insertion 403.1 ps | runs/route-23, route-22, route-20, `make clock-report` | met before routing; after routing (route 24, extracted) skew 102.5 ps SS and 78.5 ps FF, port flops -31.6 to +44.9 ps SS, open |
+| detailed route | no marker | current flow: 8,791 after three repair passes, 90,949 after the first pass (route 24); 86,732 after the first pass, repair passes not finished (route 20); route 13: 10,278 after three repair passes (99,122 after the first pass, repeated by route 14); first pass on the placed database 84,683, 80,445 without OA22x2 and 73,404 with the stacks on the tracks | runs/route-24, route-20, route-13, route-14, route-15 | open |
 | DRC, LVS | SIGNOFF PASS | 3,763 judged DRC markers, 1,602 shorted nets | sign-off drc, lvs | open |
 | static IR drop | at most 3% per rail | VDD 6.4%, VSS 29.5% (route-1); the current grid reads 5.5% and 6.6% in the flow's estimate at a uniform toggle rate | sign-off ir; runs/placement-17 | open |
 | clock slew and port skew | sign-off's bars | 146 ps slew, 93 ps port skew | sign-off clocks, route-1 | open |
-| signal slew | Liberty's limit, and 227 ps on every pin in the SDC | 643 pins over at SS, worst 711 ps (route-1); 35 pins over, worst 340.3 ps (route 23); 58 pins over, worst 704.5 ps at a bank's write data (route 22); 85 pins over 227 ps, worst 508.1 ps (route 20) | sign-off electrical; runs/route-23, route-22, route-20 | open |
+| signal slew | Liberty's limit, and 227 ps on every pin in the SDC | 643 pins over at SS, worst 711 ps (route-1); 35 pins over, worst 340.3 ps (route 23); 58 pins over, worst 704.5 ps at a bank's write data (route 22); 85 pins over 227 ps, worst 508.1 ps (route 20) | sign-off electrical; runs/route-23, route-22, route-20 | open (the ECO buffered 379 nets on route 24) |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, pin tables, read back | built and read back on route 14's first pass: inputs equal to the block's slack, output setup within 4.3 ps of the block, output hold optimistic by up to 85.5 ps | doc/views.rst, `make views-check` | open (no closing database) |
 | wing track use | within the tracks of each cut | at most 67.3% of M4 and M6 on the first pass of route 14; 58.7% on route 1 | doc/bus_plan.rst | met on an unfinished route |
 | sign-off at both corners | SIGNOFF PASS | SIGNOFF FAIL | sign-off, route-1 | open |
@@ -161,7 +170,13 @@ timing figure is an estimate.
   global route from 703 overflowed gcells to 23 (runs/route-4).
 - The ECO stage reads parasitics extracted after the routed database was
   saved, because extraction drops the router's patches, and lets only new
-  and resized cells move.
+  and resized cells move. Nets of new, moved and resized cells lose their
+  wires, and the ECO route lays them in a stage of its own without the
+  timer's parasitics. A pin that loses its access point (DRT-1231) is to
+  have its net routed again; the pin is read from the router's message,
+  which route 24 gave, but the rerun has not yet been exercised. The marker
+  repair passes follow as one more stage, so that a stopped run keeps the
+  stages before it (commit 31f0e5d).
 - The bus plan with lengths and track use measured on the routed database
   (doc/bus_plan.rst).
 - The planned size is the frozen netlist's 75,174 cells instead of the
@@ -219,18 +234,24 @@ timing figure is an estimate.
 
 ## Open
 
-- Detailed routing converges slowly: route 13 left 10,278 markers after
-  three repair passes (2 h 15 min, 38.2 GB), led by M3 shorts and M6 spacing
-  beside the rail-to-M9 via stacks. The flow now leaves out OA22x2 and puts
-  the stacks' pads on the routing tracks, which cut the first pass on the
-  placed database by 5% and 13%, each judged alone (runs/route-15). On
-  route 20's global route the first pass left 86,732 markers in 1 h 14 min to
-  1 h 29 min at 8 threads, against route 13's 99,122, and a repair pass took
-  about two hours, so the stage (first pass and three repair passes) needs
-  more than six hours at that rate. No routed database of the current
-  netlist exists. M2 end-of-line keep-outs (10,669 on that pass) remain the
-  largest class. The routing stages now run at 14 threads. No ECO stage or
-  sign-off has run on the current flow.
+- Detailed routing converges slowly. On route 23's global route the
+  stage's first pass left 90,949 markers and three repair passes 8,791, in
+  3 h 3 min at 14 threads and 41.5 GB (runs/route-24). The second repair
+  pass gained nothing, as on route 13. Of the 8,791, 4,526 lie in the spine
+  on M2 to M4, and 2,752 on M6 in the wings' bank pin channels, shorts
+  between the buses and spacing to the supply via stacks there. The ECO
+  route, and the repair passes after it as a stage of their own
+  (`route_repair`, passes 3 to 10), have not run.
+- Routed and extracted, setup at SS is -144.4 ps over 4,659 endpoints
+  (route 24): bank write data (2,920 endpoints) from the return buffer's
+  group field, and the scheduler's live lanes (1,015). The register arrays
+  at the block's ends (return buffer and register, issue register,
+  compaction buffer) are clocked about 30 ps later than the tree's
+  estimate, so register skew is 102.5 ps at SS against 88.9, and the bank
+  write paths that they start lose that as well. The ECO's repair reaches
+  -51.8 ps over 816 endpoints before its route. The tree's clock wires need
+  the routed parasitics' weight in the tree's estimate, or the flow's
+  clock wire layer needs to hold in detailed routing.
 - Setup at the global route is -58.5 ps over 28 endpoints after repair
   (route 23), 21 of them bank write data laid again by the route after the
   hold repair, against -0.7 ps before that repair, and -47.0 ps over 53
