@@ -147,6 +147,12 @@ The marker repair after the ECO route is a stage of its own as well
 (``route_repair``, passes 3 to 10), since the detailed route alone takes
 three hours and a stopped stage keeps nothing.
 
+The repair stage of commit 31f0e5d repeated these figures exactly through
+the hold repair and marked 6,576 nets for routing, the resized cells' nets
+now among them. Its incremental global route of those nets, on one or two
+threads, had not ended after 75 minutes when the run was stopped, so no
+ECO database was saved. That route's time is the next thing to read.
+
 Not run on this database: the ECO route, the repair passes after it,
 finish, GDS and sign-off. The first ECO's log was overwritten by the
 rerun of the repair stage, so the figures above are the lines kept from it.
