@@ -31,7 +31,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
+# The incremental route's settings are taken when it starts, and its
+# iterations would otherwise be 50 (see settings_eco.tcl).
+global_route -start_incremental {*}$eco_global_route_args
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns \
   -max_iterations $eco_setup_iterations -verbose
@@ -64,7 +66,9 @@ dict for {name places} $after {
   incr touched
 }
 puts "eco: $touched nets to route again"
-global_route -end_incremental
+set_debug_level GRT congestionIterations 1
+global_route -end_incremental -verbose {*}$eco_global_route_args
+set_debug_level GRT congestionIterations 0
 
 report_corners repaired
 

@@ -11,3 +11,13 @@ set eco_hold_margin 10
 # (route 24) and a stopped stage loses everything since its start.
 set eco_droute_end_iteration 2
 set route_repair_end_iteration 10
+
+# The incremental global route of the changed nets sees the routed wires'
+# tracks as used, so it starts with overflow (1,091 for 901 nets moved on
+# route 24's database). Its iterations and its overflow are bounded: on route
+# 24 the stage's default of 50 iterations, without -allow_congestion, which
+# then adds the nets through congested gcells and routes again up to 30 times,
+# had not ended after 75 minutes. The detailed route settles what overflow the
+# guides keep. The layer adjustments of the first global route are left out,
+# since the routed wires take those tracks themselves.
+set eco_global_route_args {-congestion_iterations 10 -allow_congestion -resistance_aware}
