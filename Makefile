@@ -13,7 +13,7 @@ STAMP := scripts/stamp.sh
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 PLACE_INPUTS := flow/settings_place.tcl $(wildcard constraints/*.sdc)
 ROUTE_INPUTS := flow/corners.tcl flow/settings_route.tcl $(PLACE_INPUTS)
-ECO_INPUTS := $(ROUTE_INPUTS) flow/settings_eco.tcl
+ECO_INPUTS := $(ROUTE_INPUTS) flow/settings_eco.tcl flow/memory_skew.tcl
 
 # synthesis through ORFS; DFFHQx4 has no scan twin, the platform's list bars the clock
 # gates, and the AO/OA masters are those of dont_use_cells in flow/settings.tcl
@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 ORFS_NETLIST := $(BUILD)/orfs/results/asap7/scampi_lsc/base/1_2_yosys.v
 
 .PHONY: all synth floorplan place report outline check-floorplan check-floorplan-cases early clean
-.PHONY: cts route eco route-repair final gds clock-report layout-picture
+.PHONY: cts route eco final gds clock-report layout-picture
 
 all: place check-floorplan
 
@@ -57,8 +57,7 @@ $(eval $(call stage,global_route,stage-cts_repair,5_1_grt.odb,$(ROUTE_INPUTS)))
 $(eval $(call stage,detail_route,stage-global_route,5_route.odb,$(ROUTE_INPUTS),$(OPENROAD_ROUTE)))
 $(eval $(call stage,eco,stage-detail_route,5_2_eco.odb,$(ECO_INPUTS)))
 $(eval $(call stage,eco_route,stage-eco,5_3_eco_route.odb,$(ECO_INPUTS),$(OPENROAD_ROUTE)))
-$(eval $(call stage,route_repair,stage-eco_route,5_4_route_repair.odb,$(ECO_INPUTS),$(OPENROAD_ROUTE)))
-$(eval $(call stage,finish,stage-route_repair,6_final.odb,$(ROUTE_INPUTS)))
+$(eval $(call stage,finish,stage-eco_route,6_final.odb,$(ROUTE_INPUTS)))
 
 floorplan: stage-taps
 
@@ -86,8 +85,6 @@ cts: stage-cts_repair
 route: stage-detail_route
 
 eco: stage-eco stage-eco_route
-
-route-repair: stage-route_repair
 
 final: stage-finish
 

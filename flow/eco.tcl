@@ -10,8 +10,20 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 report_corners routed
 
-# each net's pins, their masters and places, to find the nets that the repairs
-# touch; a resized cell keeps its name and place but not its pin shapes
+# A cell that changes only between the kit's threshold-voltage flavours keeps
+# its footprint: the pins and metal of the L and SL abstracts are the same, so
+# it keeps its site and its wires. Cells sized to another footprint and new
+# cells are legalized while every other cell is locked. On route 24's
+# database, an ECO that let 3,021 cells move (2,678 resized) left the detailed
+# route's first pass with 86,844 markers at 90% of the block, against 8,791
+# before the ECO.
+proc footprint {master} {
+  regsub {_ASAP7_75t_S?L$} $master {} name
+  return $name
+}
+
+# each net's pins, their footprints and places, to find the nets that the
+# repairs touch
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -19,7 +31,7 @@ proc net_pins {} {
     set places {}
     foreach pin [$net getITerms] {
       set inst [$pin getInst]
-      lappend places [$inst getName] [[$inst getMaster] getName] [[$pin getMTerm] getName] [$inst getLocation]
+      lappend places [$inst getName] [footprint [[$inst getMaster] getName]] [[$pin getMTerm] getName] [$inst getLocation]
     }
     dict set pins [$net getName] $places
   }
@@ -34,19 +46,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The incremental route's settings are taken when it starts, and its
 # iterations would otherwise be 50 (see settings_eco.tcl).
 global_route -start_incremental {*}$eco_global_route_args
+
+# memories whose inputs miss setup capture later, within their hold margin
+source [file dirname [info script]]/memory_skew.tcl
+skew_memory_clocks $memory_skew_input_margin $memory_skew_output_margin \
+  $memory_skew_hold_margin $memory_skew_step $memory_skew_hold_step $memory_skew_passes \
+  $clock_pad_buffer
+report_corners skewed
+
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns \
   -max_iterations $eco_setup_iterations -verbose
 repair_hold $eco_hold_margin
-# only new and resized cells move, so that the rest keep their wires
+# cells that keep their footprint keep their sites, so that only new and
+# resized cells move
 set locked {}
+set resized 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {![dict exists $masters $name]} continue
+  if {[footprint [dict get $masters $name]] ne [footprint [[$inst getMaster] getName]]} {
+    incr resized
+    continue
+  }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+puts "eco: $resized cells sized to another footprint, [llength $locked] locked"
 detailed_placement -max_displacement $detail_max_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

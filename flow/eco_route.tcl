@@ -6,7 +6,8 @@ load_stage 5_2_eco.odb
 # net was not touched. That net's wire is destroyed as well and the route run
 # again. The error carries only its number, so the pin is read from the output.
 # The route runs apart from the ECO's timer, whose parasitics would take about
-# 4 GB beside the router's 40 GB at 14 threads.
+# 4 GB beside the router's 40 GB at 14 threads. It lays the ECO's nets and then
+# repairs the markers (settings_eco.tcl).
 proc pin_net {inst_name term_name} {
   set block [ord::get_db_block]
   foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
@@ -22,7 +23,8 @@ set attempts 0
 while 1 {
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter $eco_droute_end_iteration \
-                       -output_drc $build/reports/5_3_eco_route_drc.rpt -verbose 1} message]
+                       -output_drc $build/reports/5_3_eco_route_drc.rpt -drc_report_iter_step 8 \
+                       -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} break
   set pins [regexp -all -inline -line {Pin (\S+)/([^/\s]+) does not have access point} $output]
@@ -48,3 +50,14 @@ if {[file exists $build/reports/5_3_eco_route_drc.rpt]} {
 puts "eco route: $markers DRC markers"
 
 save_stage 5_3_eco_route.odb
+
+# extracted timing of the routed ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_eco_route.spef
+}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+report_corners "eco route"

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/corners.tcl
-load_stage 5_4_route_repair.odb
+load_stage 5_3_eco_route.odb
 
 filler_placement $filler_cells
 global_connect

@@ -4,13 +4,25 @@ set eco_repair_tns 100
 set eco_setup_iterations 200
 set eco_hold_margin 10
 
+# Useful skew at the memories (memory_skew.tcl). On route 24, extracted, the
+# banks' write inputs missed setup by up to 144.4 ps while the read paths that
+# the banks launch kept 200.5 to 418.4 ps, and the hold slack into the banks
+# at FF was 5.0 to 61.7 ps. A pad is a BUFx2 (clock_pad_buffer), 23 ps at SS
+# in front of a bank's clock buffer there (three pads moved bank 7's clock from
+# 414.0 to 483.9 ps) and about 12 ps at FF.
+set memory_skew_input_margin 10
+set memory_skew_output_margin 40
+set memory_skew_hold_margin $eco_hold_margin
+set memory_skew_step 25
+set memory_skew_hold_step 15
+set memory_skew_passes 8
+
 # On a database that has wires, the router's passes 0 to 2 lay only the nets
-# without wires, and its marker repair starts at pass 3. The ECO route stops
-# after those first passes, and the repair passes form a stage of their own,
-# because a repair pass of this block takes most of an hour at 14 threads
-# (route 24) and a stopped stage loses everything since its start.
-set eco_droute_end_iteration 2
-set route_repair_end_iteration 10
+# without wires, and its marker repair starts at pass 3. Pass 0 visits every
+# window (about 30 minutes here at 14 threads), while later passes visit only
+# windows with markers, so the ECO's nets and the marker repair are routed in
+# one run of the router rather than two, which would visit every window twice.
+set eco_droute_end_iteration 10
 
 # The incremental global route of the changed nets sees the routed wires'
 # tracks as used, so it starts with overflow (1,091 for 901 nets moved on
