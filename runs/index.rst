@@ -522,6 +522,14 @@ views, so every figure here is an estimate.
      - 0 (route 23's global route)
      - 8,791 router markers after the third repair pass (90,949 after the first pass)
      - not recorded
+   * - :doc:`route-25`
+     - ECO on route 24's database: memory clock pads, repair keeping footprints; ECO route stopped after its first pass
+     - -118.1 after the pads; -29.6 after repair, not routed
+     - -84.1 after the pads; -0.36 after repair
+     - +22.3 SS, +10.0 FF after repair
+     - 0 (the ECO's incremental global route)
+     - 86,015 router markers after the ECO route's first pass
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.

@@ -1,0 +1,245 @@
+Route 25: the ECO on route 24's database, with useful skew at the memories
+===========================================================================
+
+Every run here starts from route 24's routed database (``5_route.odb``, 8,791
+router markers) and its extracted parasitics, at SS -144.4 ps, TNS -164.7 ns
+over 4,659 endpoints, hold +13.1 ps SS and -5.1 ps FF on 6 endpoints.
+
+The ECO's incremental global route
+----------------------------------
+
+On route 24 the ECO's ``global_route -end_incremental`` had not ended after
+75 minutes. A trial on the routed database (not a flow stage: 2,648 cells
+moved by one site, their nets' wires destroyed) showed why. The
+``-start_incremental`` call sets the router's congestion iterations, and with
+no option it sets 50; the routed wires take their tracks, so 901 rerouted
+nets started with an overflow of 1,091; and without ``-allow_congestion`` the
+router then adds every net through a congested gcell and routes again, up to
+30 times. With 10 iterations given at the start and the overflow kept, the
+same 901 nets routed in 49 s with 177 left over (commit 24f0aa8). In the
+stage, the repairs' 1,300 nets then routed in about 3 minutes, from 2,972 to
+743 overflow.
+
+First ECO: cells move
+---------------------
+
+The ECO of commit 24f0aa8 repeated route 24's repairs exactly: repair_design
+buffered 379 nets (264 buffers, 19 resized), repair_timing reached -51.8 ps,
+TNS -7.27 ns over 602 endpoints, and 287 hold buffers left hold at +22.3 ps
+SS and +10.0 ps FF. The repairs resized 2,678 cells, and the detailed
+placement that legalized them moved 3,021 cells (max 19.1 um); 6,576 nets
+lost their wires. The stage took 31 minutes.
+
+Its route (14 threads) stopped once on DRT-1231 after 13.5 minutes::
+
+   [ERROR DRT-1231] Pin u_return.register_ray\[75\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_return.gen_buffer\[1\].ray\[586\]$_DFF_P_/SE does not have access point
+   eco route: no access point at u_return.register_ray\[75\]$_DFF_P_/SE, net net65856 routed again
+   eco route: no access point at u_return.gen_buffer\[1\].ray\[586\]$_DFF_P_/SE, net net66074 routed again
+
+so the stage's loop destroyed those two scan-enable nets' wires and started
+the router again, as designed. The second start's first pass then counted::
+
+   Completing 20% with 50916 violations.
+   Completing 70% with 86610 violations.
+   Completing 90% with 86844 violations.
+
+against 8,791 markers before the ECO. The moved cells' pins now lie under
+other nets' wires, which passes 0 to 2 do not rip up, so the marker repair
+would have started from about as many markers as route 24's first pass
+(90,949), which took three repair passes and 2 h 18 min to bring to 8,791.
+The run was stopped at 90% of that pass.
+
+Diagnosis and changes (commit d630c90)
+--------------------------------------
+
+- A cell sized only between the kit's L and SL flavours keeps its footprint:
+  the pins and metal of all 212 cell pairs in the two abstracts are the same
+  (checked by script on the kit's LEFs; only the threshold implant layers
+  differ). Such a cell now keeps its site and its nets their wires; only
+  cells sized to another footprint and new cells are legalized, with every
+  other cell locked. The flow's ``-match_cell_footprint`` cannot express this,
+  since the kit's Liberty has no footprint attributes.
+- Useful skew at the memories. With extracted parasitics the banks' write
+  inputs missed setup by up to 144.4 ps, while the read paths that the banks
+  launch kept 200.5 to 418.4 ps (a trial session on route 24's database, not
+  a flow stage). The hold slack into the banks at FF was 5.0 to 61.7 ps, so
+  the shift is bounded by hold. The ECO puts BUFx2 pads in front of the
+  clock buffer of each single-clock memory whose inputs miss setup, one more
+  a pass, while its read paths keep 40 ps and its FF hold keeps 10 ps after
+  the next pad (``flow/memory_skew.tcl``, specification, Clock tree).
+- The router's pass 0 visits every window (about 30 minutes at 14 threads),
+  later passes only windows with markers, so the ECO's nets and the marker
+  repair are one router run (passes 0 to 10) followed by extraction; the
+  separate repair stage would have visited every window twice.
+
+Second ECO (commit d630c90)
+---------------------------
+
+Memory skew, 32 pads in four passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Input setup before (ps)
+     - Input setup after
+     - Read paths after
+     - FF hold after
+     - Clock at SS after
+   * - bank 0
+     - -52.3
+     - -52.3
+     - 214.3
+     - 10.6
+     - 428.0
+   * - bank 1
+     - -84.1
+     - -84.1
+     - 239.8
+     - 24.9
+     - 413.2
+   * - bank 2
+     - -76.9
+     - -34.7
+     - 210.2
+     - 17.7
+     - 463.8
+   * - bank 3
+     - -118.1
+     - -118.1
+     - 209.6
+     - 24.8
+     - 409.2
+   * - bank 4
+     - -73.1
+     - -73.1
+     - 233.5
+     - 12.9
+     - 429.8
+   * - bank 5
+     - -90.2
+     - -28.6
+     - 161.0
+     - 21.4
+     - 481.9
+   * - bank 6
+     - -66.0
+     - -3.6
+     - 129.3
+     - 20.2
+     - 482.4
+   * - bank 7
+     - -144.4
+     - -82.8
+     - 137.9
+     - 19.4
+     - 483.9
+   * - bank 8
+     - -143.0
+     - -80.4
+     - 266.5
+     - 23.9
+     - 473.6
+   * - bank 9
+     - -97.1
+     - -82.6
+     - 309.6
+     - 19.8
+     - 409.6
+   * - bank 10
+     - -84.3
+     - -54.0
+     - 312.7
+     - 20.7
+     - 424.4
+   * - bank 11
+     - -35.2
+     - -35.2
+     - 418.4
+     - 5.0
+     - 401.5
+   * - bank 12
+     - -121.1
+     - -59.4
+     - 231.0
+     - 15.8
+     - 481.2
+   * - bank 13
+     - -103.3
+     - -72.4
+     - 242.4
+     - 22.5
+     - 428.4
+   * - bank 14
+     - -109.3
+     - -45.9
+     - 250.0
+     - 20.3
+     - 462.9
+   * - bank 15
+     - -79.7
+     - -79.7
+     - 226.7
+     - 12.6
+     - 411.6
+
+A pad is about 23 ps at SS there (three took bank 7's clock from 414.0 to
+483.9 ps). Banks 0, 3, 4, 11 and 15 got none, since their FF hold was
+already within a pad of the margin. The lane map's memory meets setup; the
+phase table's memory has a read and a write clock and is left alone (a first
+attempt padded its read clock for the misses of its write inputs, and was
+stopped and corrected before its repairs). After the pads SS read -118.1 ps,
+TNS -84.1 ns over 3,272 endpoints (from -144.4 ps, -164.7 ns, 4,659).
+
+Repairs, from the same settings as before:
+
+- repair_design: 379 nets, 264 buffers, 19 resized.
+- repair_timing: 1,837 resized (1,669 to the other flavour, 168 up), 9
+  buffers to split loads, 14 clones, 58 pin swaps: -29.6 ps, TNS -0.36 ns
+  over 73 endpoints at SS (first ECO: -51.8 ps, -7.27 ns, 602).
+- repair_hold: 297 hold buffers; hold +22.3 ps SS, +10.0 ps FF.
+- 154 cells sized to another footprint moved, 105,776 stayed locked; 1,706
+  nets lost their wires. The incremental global route rerouted 1,266 nets
+  and ended with no overflow.
+
+The stage took 25 minutes at 8 threads.
+
+The ECO route (commit d630c90)
+------------------------------
+
+The route ran at 14 threads with passes 0 to 10 in one run. It stopped on
+DRT-1231 at 40% of pass 0 (after 13.5 minutes), on the same two scan-enable
+pins as the first ECO's route, whose nets this ECO's repair_design had
+buffered. The loop started the router again, which passed that point as
+before. Pass 0 then ended after 38.5 minutes (42.6 GB peak) with::
+
+   [INFO DRT-0199]   Number of violations = 86015.
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1240      0   1216      0   1619      0   1112      0
+   EOL                  0    755      0   1465      0    951      0    655      0    702      0    239
+   Metal Spacing      703   1166      0   1379      0    431      0    980      0   3364      0    585
+   Short                0   7069    565   8115     76   4993    208   2644    179  11110    200   2982
+   eolKeepOut           0   4838      0   5473      0   6060      0   3867      0   5047      0    754
+
+The router's count carries 21,733 markers over from the stopped first
+start. So with only 154 cells moved and 1,706 nets to lay, the first pass
+counts as many markers as the first ECO's, in every layer and not only
+around the changed cells: the moves were not their main cause.
+
+A second hypothesis was tried and refuted. Track assignment had laid every
+net of the block, as in a first route (686,944 and 540,178 wires), so the
+nets that keep their wires were given no guides. Track assignment then laid
+61,961 and 49,891 wires, but the first pass still counted 27,173 markers at
+20% (21,386 before), and DRT-1231 stopped it at 30% on the same pin. The
+run was stopped and the change was not kept.
+
+What remains open: the router reads route 24's saved wires back with about
+ten times the 8,791 markers that its last pass left, and the repair passes
+after it would take about as long as route 24's own (2 h 18 min from
+90,949 to 8,791). The next step is to compare the router's own check of the
+saved database (``check_drc``) with its last pass and with the sign-off
+DRC of the same layout, to find whether the markers are in the layout or in
+how the router reads it back; and to give the DRT-1231 pins' instances a
+reason (neighbours, or a pin-access change) instead of a restart.

@@ -64,15 +64,24 @@ endpoints, most of them bank write data, and the tree's register skew is
 are clocked about 30 ps later than the tree's estimate. The ECO's repair
 took setup to -51.8 ps over 816 endpoints, but its route stopped on
 DRT-1231, which showed three faults of the ECO stage, now fixed (commit
-31f0e5d). No database of the current flow has been through the ECO route,
-finish or sign-off, so the routing, DRC, LVS, drop and slack rows of the
-sign-off still read route-1.
+31f0e5d). On route 24's database the ECO now gives the banks useful skew
+(32 clock pads, as far as their read paths and their hold allow) and keeps
+every cell whose footprint stays on its site: its repair reaches -29.6 ps
+over 73 endpoints, TNS -0.36 ns, with hold met at both corners, and 1,706
+nets to lay again (route 25, commit d630c90). Its detailed route did not
+finish: the router reads route 24's saved wires back with about 86,000
+markers in its first pass, against the 8,791 that its last pass left, so
+the repair would take as long as a first route. No database of the current
+flow has been through the ECO route, finish or sign-off, so the routing,
+DRC, LVS, drop and slack rows of the sign-off still read route-1.
 
 ## Targets and results
 
 Routed and sign-off figures come from run route-1 and the complete sign-off
 run on it, made on commit 3cb80ae (RTL) with the stages of commit d92b73e;
-`runs/signoff.csv` holds its figures. Current figures come from route 24's
+`runs/signoff.csv` holds its figures. The ECO figures come from route 25 in
+`runs/route-25.rst` (route 24's database, ECO of commit d630c90). Current
+figures come from route 24's
 detailed route and ECO repair in `runs/route-24.rst` (route 23's database,
 ECO of commit 676063c), placement 31,
 tree 19 and route 23 in `runs/route-23.rst` (RTL of commit c8a7fa6, stages of
@@ -87,10 +96,10 @@ commit c8a7fa6.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
-| setup at SS, routed | no violation | current flow: -144.4 ps, TNS -164.7 ns, 4,659 endpoints with extracted parasitics, -51.8 ps over 816 endpoints after the ECO's repair, not yet routed (route 24); -420 ps, 6,905 endpoints (sign-off, route-1) | runs/route-24; sign-off, route-1 | open |
+| setup at SS, routed | no violation | current flow: -144.4 ps, TNS -164.7 ns, 4,659 endpoints with extracted parasitics (route 24); after the ECO's memory skew and repair -29.6 ps, TNS -0.36 ns, 73 endpoints, not yet routed (route 25); -420 ps, 6,905 endpoints (sign-off, route-1) | runs/route-25, route-24; sign-off, route-1 | open |
 | setup at SS after global route and repair | no violation | current flow: -58.5 ps, TNS -0.51 ns, 28 endpoints (route 23; -18.1 ps before repair, -0.7 ps before the hold repair); -47.0 ps, TNS -0.59 ns, 53 endpoints (route 22); -84.1 ps, TNS -8.7 ns, 471 endpoints before the port copies (route 20); -157.4 ps, 1,384 endpoints without the transition limit (route 19); before the first-pass changes -9.8 ps, TNS -0.34 ns, 110 endpoints (route 12) | runs/route-23, route-22, route-20, route-19, route-12 | open |
 | setup at SS after the tree | no violation | -7.5 ps, TNS -0.06 ns, 13 endpoints (tree 19); -15.6 ps, 18 endpoints (tree 18); -71.1 ps, TNS -72.1 ns, 2,209 endpoints before the port copies (tree 17); -63.8 ps, TNS -22.9 ns, 1,104 endpoints without the transition limit (tree 15) | runs/route-23, route-22, route-20, route-16 | open |
-| hold at SS and FF, routed | no violation | current flow: +13.1 ps SS, -5.1 ps FF over 6 endpoints with extracted parasitics, +10.0 ps after the ECO's repair (route 24); -107 ps SS, -111 ps FF (sign-off, route-1) | runs/route-24; sign-off, route-1 | open |
+| hold at SS and FF, routed | no violation | current flow: +13.1 ps SS, -5.1 ps FF over 6 endpoints with extracted parasitics (route 24); +22.3 ps SS, +10.0 ps FF after the ECO's repair, not yet routed (route 25); -107 ps SS, -111 ps FF (sign-off, route-1) | runs/route-25, route-24; sign-off, route-1 | open |
 | hold at SS and FF after global route and repair | no violation | +18.3 ps SS, +5.8 ps FF (route 23); +8.4 ps SS, +10.0 ps FF (route 22); +11.6 ps SS, +2.8 ps FF (route 20); +10.2 ps SS, +3.9 ps FF (route 19) | runs/route-23, route-22, route-20, route-19 | met before detailed routing |
 | hold at SS and FF after the tree | no violation | +10.1 ps SS, +8.2 ps FF, 1,957 hold cells (tree 14) | runs/route-12 | met before routing |
 | placed setup at SS | within 5% of the period, ideal clocks | met after repair (placements 30 and 31); -52.2 ps, TNS -0.32 ns, 49 endpoints before the port copies (placement 29); -71.7 ps, TNS -13.0 ns, 547 endpoints without the transition limit (placement 27) | runs/route-23, route-22, route-20 | met |
@@ -169,14 +178,18 @@ timing figure is an estimate.
   database. Four strap pairs per bank column pitch, instead of six, took the
   global route from 703 overflowed gcells to 23 (runs/route-4).
 - The ECO stage reads parasitics extracted after the routed database was
-  saved, because extraction drops the router's patches, and lets only new
-  and resized cells move. Nets of new, moved and resized cells lose their
-  wires, and the ECO route lays them in a stage of its own without the
-  timer's parasitics. A pin that loses its access point (DRT-1231) is to
-  have its net routed again; the pin is read from the router's message,
-  which route 24 gave, but the rerun has not yet been exercised. The marker
-  repair passes follow as one more stage, so that a stopped run keeps the
-  stages before it (commit 31f0e5d).
+  saved, because extraction drops the router's patches. It delays the clock
+  of each bank whose write inputs miss setup, within its read paths' slack
+  and its hold at FF (specification, Clock tree), then repairs. A cell that
+  changes only between the L and SL flavours keeps its site and wires, since
+  the two abstracts have the same pins and metal; only cells sized to another
+  footprint and new cells move. Nets of new, moved and resized cells lose
+  their wires, and the incremental global route, bounded to 10 iterations
+  with its overflow kept, lays their guides in minutes (route 25). The ECO
+  route then runs the router once, from the first pass to the marker repair,
+  without the timer's parasitics. A pin without an access point (DRT-1231)
+  has its net routed again: this rerun passed on route 25 (commits
+  24f0aa8, d630c90).
 - The bus plan with lengths and track use measured on the routed database
   (doc/bus_plan.rst).
 - The planned size is the frozen netlist's 75,174 cells instead of the
@@ -239,9 +252,13 @@ timing figure is an estimate.
   3 h 3 min at 14 threads and 41.5 GB (runs/route-24). The second repair
   pass gained nothing, as on route 13. Of the 8,791, 4,526 lie in the spine
   on M2 to M4, and 2,752 on M6 in the wings' bank pin channels, shorts
-  between the buses and spacing to the supply via stacks there. The ECO
-  route, and the repair passes after it as a stage of their own
-  (`route_repair`, passes 3 to 10), have not run.
+  between the buses and spacing to the supply via stacks there.
+- The ECO route has not finished. Reading route 24's saved wires back, the
+  router's first pass counts about 86,000 markers in every layer, with 154
+  cells moved as with 3,021, and without the kept nets' guides as with them
+  (runs/route-25). Whether those markers are in the layout or in how the
+  router reads it back is not yet known: the router's own check of the
+  saved database and the sign-off DRC of its GDS are to be compared.
 - Routed and extracted, setup at SS is -144.4 ps over 4,659 endpoints
   (route 24): bank write data (2,920 endpoints) from the return buffer's
   group field, and the scheduler's live lanes (1,015). The register arrays
