@@ -235,11 +235,29 @@ nets that keep their wires were given no guides. Track assignment then laid
 20% (21,386 before), and DRT-1231 stopped it at 30% on the same pin. The
 run was stopped and the change was not kept.
 
-What remains open: the router reads route 24's saved wires back with about
-ten times the 8,791 markers that its last pass left, and the repair passes
-after it would take about as long as route 24's own (2 h 18 min from
-90,949 to 8,791). The next step is to compare the router's own check of the
-saved database (``check_drc``) with its last pass and with the sign-off
-DRC of the same layout, to find whether the markers are in the layout or in
-how the router reads it back; and to give the DRT-1231 pins' instances a
-reason (neighbours, or a pin-access change) instead of a restart.
+The router's own check of the saved database (``drt::check_drc``, a trial
+session, not a flow stage) ran out of memory over the whole block (killed at
+44 GB). In one window of the spine, x 160 to 190 um and y 90 to 120 um, it
+found 389 markers in 46 s, against 309 of route 24's final marker report in
+the same window. So the saved wires are about as route 24's last pass left
+them, and the ECO route's 86,015 markers come from its own first pass: it
+ran as long as route 24's first pass (38.5 against 44.7 minutes), laid as
+many track-assignment wires, and counted about as many markers, which fits a
+first pass that rips up and lays every net rather than only the nets without
+wires. The sign-off tool's notes (`signoff help closing`) say the same of any ECO on a routed
+block (it "reruns the router's first passes"). On this block a routed ECO
+therefore costs about as much as the detailed route itself (3 hours), and
+the flow cannot run both within one session.
+
+What follows for the flow, not yet done:
+
+- The memory pads and the repairs that add cells belong before the detailed
+  route, at the tree or the global route, with margins set from the gap
+  between the global route's and the extracted timing (route 23 read -58.5
+  ps after repair where route 24 read -144.4 ps extracted).
+- An ECO after the detailed route should not need the router: changes
+  between the L and SL flavours keep every wire, and so do repairs that only
+  swap flavours (``repair_timing -sequence vt_swap``), so such an ECO can go
+  straight to fill and GDS.
+- The two DRT-1231 pins have no access point once their scan-enable nets are
+  laid again; the restart passed on both runs, but the reason is not known.

@@ -253,12 +253,14 @@ timing figure is an estimate.
   pass gained nothing, as on route 13. Of the 8,791, 4,526 lie in the spine
   on M2 to M4, and 2,752 on M6 in the wings' bank pin channels, shorts
   between the buses and spacing to the supply via stacks there.
-- The ECO route has not finished. Reading route 24's saved wires back, the
-  router's first pass counts about 86,000 markers in every layer, with 154
-  cells moved as with 3,021, and without the kept nets' guides as with them
-  (runs/route-25). Whether those markers are in the layout or in how the
-  router reads it back is not yet known: the router's own check of the
-  saved database and the sign-off DRC of its GDS are to be compared.
+- The ECO route has not finished. On route 24's database its first pass
+  counted 86,015 markers in every layer, with 154 cells moved as with 3,021,
+  while the router's own check of the saved wires finds about as many
+  markers as route 24's last pass left (389 against 309 in one spine
+  window): the first pass lays the whole block again, so a routed ECO costs
+  as much as the detailed route (runs/route-25). The memory pads and the
+  repairs that add cells are to move before the detailed route, and the
+  ECO after it is to swap flavours only, which needs no routing.
 - Routed and extracted, setup at SS is -144.4 ps over 4,659 endpoints
   (route 24): bank write data (2,920 endpoints) from the return buffer's
   group field, and the scheduler's live lanes (1,015). The register arrays
