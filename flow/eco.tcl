@@ -44,20 +44,50 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # The incremental route's settings are taken when it starts, and its
-# iterations would otherwise be 50 (see settings_eco.tcl).
+# iterations would otherwise be 50 (see settings_eco.tcl). Its end destroys
+# the wires of every net that the repairs touch, a flavour swap too (6,702
+# nets on route 25's flavour-only ECO), so it ends only when cells are added.
+# It is started in any case, since a swap calls into it (without it the
+# flavour-only repair crashed in GlobalRouter::addDirtyNet, route 25).
 global_route -start_incremental {*}$eco_global_route_args
 
-# memories whose inputs miss setup capture later, within their hold margin
-source [file dirname [info script]]/memory_skew.tcl
-skew_memory_clocks $memory_skew_input_margin $memory_skew_output_margin \
-  $memory_skew_hold_margin $memory_skew_step $memory_skew_hold_step $memory_skew_passes \
-  $clock_pad_buffer
-report_corners skewed
-
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns \
-  -max_iterations $eco_setup_iterations -verbose
-repair_hold $eco_hold_margin
+# Cells are added (memory clock pads, repair_design's buffers, hold buffers,
+# and the setup moves that buffer, clone or resize to another footprint) only
+# where eco_add_cells is set, since their nets must then be routed again, and
+# on route 24's database the router's first pass after such an ECO counted
+# 86,015 markers (route 25). Otherwise setup is repaired by the moves of
+# eco_setup_sequence alone, and a swap between flavours keeps every wire.
+if {$eco_add_cells} {
+  # memories whose inputs miss setup capture later, within their hold margin
+  source [file dirname [info script]]/memory_skew.tcl
+  skew_memory_clocks $memory_skew_input_margin $memory_skew_output_margin \
+    $memory_skew_hold_margin $memory_skew_step $memory_skew_hold_step $memory_skew_passes \
+    $clock_pad_buffer
+  report_corners skewed
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns \
+    -max_iterations $eco_setup_iterations -verbose
+  repair_hold $eco_hold_margin
+} else {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns \
+    -max_iterations $eco_setup_iterations -sequence $eco_setup_sequence -verbose
+  # The flavour swap may also pick a buffer of another footprint for a delay
+  # cell (on route 25 one HB4xp67 became a BUFx4): such a cell gets its master back.
+  set reverted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} continue
+    set old [dict get $masters $name]
+    if {[footprint $old] eq [footprint [[$inst getMaster] getName]]} continue
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    incr reverted
+  }
+  puts "eco: $reverted cells given back their footprint"
+  set added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $masters]}]
+  if {$added != 0} {
+    utl::error FLW 43 "eco: $added cells added or removed without eco_add_cells"
+  }
+}
 # cells that keep their footprint keep their sites, so that only new and
 # resized cells move
 set locked {}
@@ -93,9 +123,21 @@ dict for {name places} $after {
   incr touched
 }
 puts "eco: $touched nets to route again"
-set_debug_level GRT congestionIterations 1
-global_route -end_incremental -verbose {*}$eco_global_route_args
-set_debug_level GRT congestionIterations 0
+if {$eco_add_cells} {
+  set_debug_level GRT congestionIterations 1
+  global_route -end_incremental -verbose {*}$eco_global_route_args
+  set_debug_level GRT congestionIterations 0
+}
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr unrouted
+}
+puts "eco: $unrouted nets without wires"
+if {!$eco_add_cells && $unrouted > 0} {
+  utl::error FLW 44 "eco: $unrouted nets lost their wires without eco_add_cells"
+}
 
 report_corners repaired
 

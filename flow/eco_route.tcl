@@ -19,8 +19,19 @@ proc pin_net {inst_name term_name} {
   error "DRT-1231: no instance $inst_name"
 }
 
+# The router runs only when some net has lost its wires, since its first pass
+# visits every window (route 25).
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr unrouted
+}
+puts "eco route: $unrouted nets without wires"
+file delete -force $build/reports/5_3_eco_route_drc.rpt
+
 set attempts 0
-while 1 {
+while {$unrouted > 0} {
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter $eco_droute_end_iteration \
                        -output_drc $build/reports/5_3_eco_route_drc.rpt -drc_report_iter_step 8 \
@@ -47,7 +58,11 @@ if {[file exists $build/reports/5_3_eco_route_drc.rpt]} {
   set markers [regexp -all -line {^violation type} [read $file]]
   close $file
 }
-puts "eco route: $markers DRC markers"
+if {$unrouted > 0} {
+  puts "eco route: $markers DRC markers"
+} else {
+  puts "eco route: router not run, the wires are the detailed route's"
+}
 
 save_stage 5_3_eco_route.odb
 

@@ -4,7 +4,15 @@ set eco_repair_tns 100
 set eco_setup_iterations 200
 set eco_hold_margin 10
 
-# Useful skew at the memories (memory_skew.tcl). On route 24, extracted, the
+# An ECO that adds or moves cells needs the router again: on route 24's
+# database its first pass counted 86,015 markers, with about 7,900 nets to
+# lay (route 25), and the repair would take about as long as the detailed
+# route. The ECO therefore only swaps cells between the L and SL flavours,
+# whose pins and metal are the same, so that every wire stays.
+set eco_add_cells 0
+set eco_setup_sequence vt_swap
+
+# Useful skew at the memories (memory_skew.tcl), with eco_add_cells only. On route 24, extracted, the
 # banks' write inputs missed setup by up to 144.4 ps while the read paths that
 # the banks launch kept 200.5 to 418.4 ps, and the hold slack into the banks
 # at FF was 5.0 to 61.7 ps. A pad is a BUFx2 (clock_pad_buffer), 23 ps at SS

@@ -524,8 +524,8 @@ views, so every figure here is an estimate.
      - not recorded
    * - :doc:`route-25`
      - ECO on route 24's database: memory clock pads, repair keeping footprints; ECO route stopped after its first pass
-     - -118.1 after the pads; -29.6 after repair, not routed
-     - -84.1 after the pads; -0.36 after repair
+     - -118.1 after the pads; -29.6 after repair, not routed; -83.5 after flavour swaps alone
+     - -84.1 after the pads; -0.36 after repair; -23.8 after flavour swaps
      - +22.3 SS, +10.0 FF after repair
      - 0 (the ECO's incremental global route)
      - 86,015 router markers after the ECO route's first pass

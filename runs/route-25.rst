@@ -240,24 +240,70 @@ session, not a flow stage) ran out of memory over the whole block (killed at
 44 GB). In one window of the spine, x 160 to 190 um and y 90 to 120 um, it
 found 389 markers in 46 s, against 309 of route 24's final marker report in
 the same window. So the saved wires are about as route 24's last pass left
-them, and the ECO route's 86,015 markers come from its own first pass: it
-ran as long as route 24's first pass (38.5 against 44.7 minutes), laid as
-many track-assignment wires, and counted about as many markers, which fits a
-first pass that rips up and lays every net rather than only the nets without
-wires. The sign-off tool's notes (`signoff help closing`) say the same of any ECO on a routed
-block (it "reruns the router's first passes"). On this block a routed ECO
-therefore costs about as much as the detailed route itself (3 hours), and
-the flow cannot run both within one session.
+them, and the ECO route's markers come from its own first pass.
 
-What follows for the flow, not yet done:
+That pass had more to lay than the stage counted. The incremental global
+route destroys the wires of every net that the repairs touched, flavour
+swaps included (found on the flavour-only ECO below, where the stage's own
+count was 0 and 6,702 nets had no wires). In the trial without guides,
+107,016 nets kept their wires, so about 7,900 nets were laid again rather
+than 1,706. Whether the 86,015 markers come from laying those nets among the
+kept wires, or from a first pass that lays the whole block again as the
+sign-off tool's notes (``signoff help closing``) say of any ECO on a routed
+block ("reruns the router's first passes"), is not settled. Either way,
+on this block an ECO route would take about as long as the detailed route
+(3 hours).
+
+What follows for the flow:
 
 - The memory pads and the repairs that add cells belong before the detailed
   route, at the tree or the global route, with margins set from the gap
   between the global route's and the extracted timing (route 23 read -58.5
-  ps after repair where route 24 read -144.4 ps extracted).
-- An ECO after the detailed route should not need the router: changes
-  between the L and SL flavours keep every wire, and so do repairs that only
-  swap flavours (``repair_timing -sequence vt_swap``), so such an ECO can go
-  straight to fill and GDS.
+  ps after repair where route 24 read -144.4 ps extracted). Not yet done.
+- An ECO after the detailed route should not need the router: swaps between
+  the L and SL flavours keep every wire if the incremental global route does
+  not run (below).
 - The two DRT-1231 pins have no access point once their scan-enable nets are
   laid again; the restart passed on both runs, but the reason is not known.
+
+Flavour-only ECO
+----------------
+
+The ECO stage now adds no cells (``eco_add_cells`` 0): setup is repaired by
+``repair_timing -sequence vt_swap`` alone, a cell whose footprint changes
+gets its old master back, and the ECO route runs the router only when a net
+has lost its wires. A first run on route 24's database swapped 3,222 cells
+to SLVT and reached -83.5 ps, TNS -23.8 ns over 1,199 endpoints at SS (from
+-144.4 ps, -164.7 ns, 4,659), with hold unchanged (+13.1 ps SS, -5.1 ps FF
+on 6 endpoints); but one hold delay cell (HB4xp67) became a BUFx4 of another
+footprint. The stage now gives such a cell its master back. Its rerun had
+no footprint change, but the ECO route then found 6,702 nets without wires
+and started the router, which was stopped: the incremental global route had
+destroyed the wires of the swapped cells' nets. A run that did not start
+the incremental global route crashed in the first swap
+(``grt::GlobalRouter::addDirtyNet``, called from ``dbInst::swapMaster``), so
+the stage starts it in any case and ends it, which lays and unwires the
+touched nets, only when it adds cells; without cells, a net without wires
+stops the stage.
+
+Sign-off of route 24's layout
+-----------------------------
+
+To read the current layout's sign-off classes, route 24's routed database
+(before any ECO, setup -144.4 ps extracted) went through the flow's fill
+script and GDS command by hand in a scratch checkout of commit 2a12bb3
+(``flow/finish.tcl`` on ``5_route.odb``, then the ``gds`` rule's KLayout
+command), and ``signoff run signoff/scampi_lsc.toml -j 4`` ran on it without
+``--record``. It is not the ``make signoff`` run, whose chain includes the
+ECO. Results read when this record was written, about 80 minutes in, with
+timing, drop, routing and the clock checks still running:
+
+- PASS: lock, size, structure, design, equiv (scan enable and test mode
+  at 0), bench, coverage, rtl, gatesim, placement, crossings, mutants (the
+  four known survivors).
+- LVS (OPEN): 567 shorted nets traced in the GDS, VDD to VSS among them,
+  against 1,602 on route-1.
+- DRC (OPEN): 19 of 22 rule items fail in the 177 of 882 windows that the
+  deck ran on, with 416 M7.W.2, 222 M8.S.1, 156 M6.S.1, 116 M7.AUX.3, 70
+  M4.S.2, 42 M6.AUX.3, 28 M6.S.2, 26 M5.S.2, 18 M5.AUX.3, 8 M7.S.2 and 2
+  each of M3.W.1 and M5.W.3 among them (route-1: 3,700 markers in 27 rules).

@@ -69,9 +69,12 @@ DRT-1231, which showed three faults of the ECO stage, now fixed (commit
 every cell whose footprint stays on its site: its repair reaches -29.6 ps
 over 73 endpoints, TNS -0.36 ns, with hold met at both corners, and 1,706
 nets to lay again (route 25, commit d630c90). Its detailed route did not
-finish: the router reads route 24's saved wires back with about 86,000
-markers in its first pass, against the 8,791 that its last pass left, so
-the repair would take as long as a first route. No database of the current
+finish: its first pass counted 86,015 markers, with about 7,900 nets to lay,
+since the incremental global route destroys the wires of every net that the
+repairs touch, so the repair would take as long as a first route. The ECO
+now swaps cells between the L and SL flavours only and keeps every wire:
+that alone took route 24 to -83.5 ps, TNS -23.8 ns over 1,200 endpoints
+(route 25). No database of the current
 flow has been through the ECO route, finish or sign-off, so the routing,
 DRC, LVS, drop and slack rows of the sign-off still read route-1.
 
@@ -96,7 +99,7 @@ commit c8a7fa6.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
-| setup at SS, routed | no violation | current flow: -144.4 ps, TNS -164.7 ns, 4,659 endpoints with extracted parasitics (route 24); after the ECO's memory skew and repair -29.6 ps, TNS -0.36 ns, 73 endpoints, not yet routed (route 25); -420 ps, 6,905 endpoints (sign-off, route-1) | runs/route-25, route-24; sign-off, route-1 | open |
+| setup at SS, routed | no violation | current flow: -144.4 ps, TNS -164.7 ns, 4,659 endpoints with extracted parasitics (route 24); after the ECO's memory skew and repair -29.6 ps, TNS -0.36 ns, 73 endpoints, not yet routed, and after flavour swaps alone, which keep every wire, -83.5 ps, TNS -23.8 ns, 1,200 endpoints, not yet extracted (route 25); -420 ps, 6,905 endpoints (sign-off, route-1) | runs/route-25, route-24; sign-off, route-1 | open |
 | setup at SS after global route and repair | no violation | current flow: -58.5 ps, TNS -0.51 ns, 28 endpoints (route 23; -18.1 ps before repair, -0.7 ps before the hold repair); -47.0 ps, TNS -0.59 ns, 53 endpoints (route 22); -84.1 ps, TNS -8.7 ns, 471 endpoints before the port copies (route 20); -157.4 ps, 1,384 endpoints without the transition limit (route 19); before the first-pass changes -9.8 ps, TNS -0.34 ns, 110 endpoints (route 12) | runs/route-23, route-22, route-20, route-19, route-12 | open |
 | setup at SS after the tree | no violation | -7.5 ps, TNS -0.06 ns, 13 endpoints (tree 19); -15.6 ps, 18 endpoints (tree 18); -71.1 ps, TNS -72.1 ns, 2,209 endpoints before the port copies (tree 17); -63.8 ps, TNS -22.9 ns, 1,104 endpoints without the transition limit (tree 15) | runs/route-23, route-22, route-20, route-16 | open |
 | hold at SS and FF, routed | no violation | current flow: +13.1 ps SS, -5.1 ps FF over 6 endpoints with extracted parasitics (route 24); +22.3 ps SS, +10.0 ps FF after the ECO's repair, not yet routed (route 25); -107 ps SS, -111 ps FF (sign-off, route-1) | runs/route-25, route-24; sign-off, route-1 | open |
@@ -178,18 +181,18 @@ timing figure is an estimate.
   database. Four strap pairs per bank column pitch, instead of six, took the
   global route from 703 overflowed gcells to 23 (runs/route-4).
 - The ECO stage reads parasitics extracted after the routed database was
-  saved, because extraction drops the router's patches. It delays the clock
-  of each bank whose write inputs miss setup, within its read paths' slack
-  and its hold at FF (specification, Clock tree), then repairs. A cell that
-  changes only between the L and SL flavours keeps its site and wires, since
-  the two abstracts have the same pins and metal; only cells sized to another
-  footprint and new cells move. Nets of new, moved and resized cells lose
-  their wires, and the incremental global route, bounded to 10 iterations
-  with its overflow kept, lays their guides in minutes (route 25). The ECO
-  route then runs the router once, from the first pass to the marker repair,
-  without the timer's parasitics. A pin without an access point (DRT-1231)
-  has its net routed again: this rerun passed on route 25 (commits
-  24f0aa8, d630c90).
+  saved, because extraction drops the router's patches. It swaps cells
+  between the L and SL flavours only, since the two abstracts have the same
+  pins and metal, so every wire stays and the router does not run; a cell
+  that would change its footprint keeps its master (route 25). With cells
+  allowed (`eco_add_cells`), it delays the clock of each bank whose write
+  inputs miss setup, within its read paths' slack and its FF hold
+  (specification, Clock tree), repairs, legalizes only new and resized
+  cells, and routes their nets: the incremental global route, bounded to 10
+  iterations with its overflow kept, lays their guides in minutes, and the
+  ECO route runs the router once, from the first pass to the marker repair.
+  A pin without an access point (DRT-1231) has its net routed again; the
+  rerun passed on route 25 (commits 24f0aa8, d630c90).
 - The bus plan with lengths and track use measured on the routed database
   (doc/bus_plan.rst).
 - The planned size is the frozen netlist's 75,174 cells instead of the
@@ -254,13 +257,13 @@ timing figure is an estimate.
   on M2 to M4, and 2,752 on M6 in the wings' bank pin channels, shorts
   between the buses and spacing to the supply via stacks there.
 - The ECO route has not finished. On route 24's database its first pass
-  counted 86,015 markers in every layer, with 154 cells moved as with 3,021,
-  while the router's own check of the saved wires finds about as many
-  markers as route 24's last pass left (389 against 309 in one spine
-  window): the first pass lays the whole block again, so a routed ECO costs
-  as much as the detailed route (runs/route-25). The memory pads and the
-  repairs that add cells are to move before the detailed route, and the
-  ECO after it is to swap flavours only, which needs no routing.
+  counted 86,015 markers in every layer, while the router's own check of the
+  saved wires finds about as many markers as route 24's last pass left (389
+  against 309 in one spine window). The incremental global route had
+  destroyed the wires of every net that the repairs touched, flavour swaps
+  included, so about 7,900 nets were laid again (runs/route-25). The memory
+  pads and the repairs that add cells are to move before the detailed route;
+  the ECO after it now swaps flavours only and keeps every wire.
 - Routed and extracted, setup at SS is -144.4 ps over 4,659 endpoints
   (route 24): bank write data (2,920 endpoints) from the return buffer's
   group field, and the scheduler's live lanes (1,015). The register arrays
