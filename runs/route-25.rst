@@ -282,9 +282,22 @@ and started the router, which was stopped: the incremental global route had
 destroyed the wires of the swapped cells' nets. A run that did not start
 the incremental global route crashed in the first swap
 (``grt::GlobalRouter::addDirtyNet``, called from ``dbInst::swapMaster``), so
-the stage starts it in any case and ends it, which lays and unwires the
-touched nets, only when it adds cells; without cells, a net without wires
-stops the stage.
+the stage starts it in any case and ends it only when it adds cells, and
+without cells a net without wires stops the stage. Its run at commit 17acc0c
+stopped so::
+
+   eco: 1 cells given back their footprint
+   eco: 0 nets to route again
+   eco: 6702 nets without wires
+   [ERROR FLW-0044] eco: 6702 nets lost their wires without eco_add_cells
+
+so the swapped cells' nets lose their wires during the repair itself, not
+at the end of the incremental route. The flavour-only ECO therefore cannot
+yet run on a routed database: the swaps must be made without the resizer's
+link to the global router, for example by swapping the masters of the
+cells on the failing paths by script, each swap checked by the timer. Until
+then the ECO stage, and so ``make signoff``, stops here rather than lay
+7,000 nets again.
 
 Sign-off of route 24's layout
 -----------------------------

@@ -72,9 +72,11 @@ nets to lay again (route 25, commit d630c90). Its detailed route did not
 finish: its first pass counted 86,015 markers, with about 7,900 nets to lay,
 since the incremental global route destroys the wires of every net that the
 repairs touch, so the repair would take as long as a first route. The ECO
-now swaps cells between the L and SL flavours only and keeps every wire:
+is to swap cells between the L and SL flavours only and keep every wire:
 that alone took route 24 to -83.5 ps, TNS -23.8 ns over 1,200 endpoints
-(route 25). No database of the current
+(route 25), but the swapped cells' nets still lose their wires during the
+repair, so the stage now stops there (FLW-0044) and `make signoff` does not
+reach the GDS. No database of the current
 flow has been through the ECO route, finish or sign-off, so the routing,
 DRC, LVS, drop and slack rows of the sign-off still read route-1.
 
@@ -183,8 +185,8 @@ timing figure is an estimate.
 - The ECO stage reads parasitics extracted after the routed database was
   saved, because extraction drops the router's patches. It swaps cells
   between the L and SL flavours only, since the two abstracts have the same
-  pins and metal, so every wire stays and the router does not run; a cell
-  that would change its footprint keeps its master (route 25). With cells
+  pins and metal; a cell that would change its footprint keeps its master,
+  and a net that loses its wires stops the stage (route 25). With cells
   allowed (`eco_add_cells`), it delays the clock of each bank whose write
   inputs miss setup, within its read paths' slack and its FF hold
   (specification, Clock tree), repairs, legalizes only new and resized
@@ -192,7 +194,7 @@ timing figure is an estimate.
   iterations with its overflow kept, lays their guides in minutes, and the
   ECO route runs the router once, from the first pass to the marker repair.
   A pin without an access point (DRT-1231) has its net routed again; the
-  rerun passed on route 25 (commits 24f0aa8, d630c90).
+  rerun passed on route 25 (commits 24f0aa8, d630c90, 17acc0c).
 - The bus plan with lengths and track use measured on the routed database
   (doc/bus_plan.rst).
 - The planned size is the frozen netlist's 75,174 cells instead of the
@@ -262,8 +264,10 @@ timing figure is an estimate.
   against 309 in one spine window). The incremental global route had
   destroyed the wires of every net that the repairs touched, flavour swaps
   included, so about 7,900 nets were laid again (runs/route-25). The memory
-  pads and the repairs that add cells are to move before the detailed route;
-  the ECO after it now swaps flavours only and keeps every wire.
+  pads and the repairs that add cells are to move before the detailed route.
+  The flavour-only ECO after it still loses 6,702 nets' wires during the
+  repair, through the resizer's link to the global router, and stops
+  (FLW-0044): the swaps are to be made by script instead.
 - Routed and extracted, setup at SS is -144.4 ps over 4,659 endpoints
   (route 24): bank write data (2,920 endpoints) from the return buffer's
   group field, and the scheduler's live lanes (1,015). The register arrays
