@@ -308,12 +308,14 @@ script and GDS command by hand in a scratch checkout of commit 2a12bb3
 (``flow/finish.tcl`` on ``5_route.odb``, then the ``gds`` rule's KLayout
 command), and ``signoff run signoff/scampi_lsc.toml -j 4`` ran on it without
 ``--record``. It is not the ``make signoff`` run, whose chain includes the
-ECO. Results read when this record was written, about 80 minutes in, with
-timing, drop, routing and the clock checks still running:
+ECO. Results read when this record was written, with timing, drop,
+routing, electrical and the clock checks still running when the session
+ended the run:
 
 - PASS: lock, size, structure, design, equiv (scan enable and test mode
   at 0), bench, coverage, rtl, gatesim, placement, crossings, mutants (the
-  four known survivors).
+  four known survivors), power, and grid (7 of 7 items, read 95 minutes
+  in).
 - LVS (OPEN): 567 shorted nets traced in the GDS, VDD to VSS among them,
   against 1,602 on route-1.
 - DRC (OPEN): 19 of 22 rule items fail in the 177 of 882 windows that the
