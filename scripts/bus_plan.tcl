@@ -1,6 +1,7 @@
 set routed_odb $::env(ROUTED_ODB)
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/scampi_lsc"}]
 source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
+set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$build/1_synth.v"}]
 
 # bus table
 set buses {}
@@ -54,14 +55,14 @@ segment "planner to crossbar" "positions and threads" {net {^load_(position|thre
 bus "issue"
 station "issue" "issue register" {^u_issue\.out_entry\[}
 station "issue" "issue skid" {^u_issue\.entry(_warp)?\[}
-segment "issue" "crossbar to issue register and skid" {net {^beat_ray\[}} {through {reg {^u_issue\.(out_entry|entry|entry_warp)\[}} 2}
+segment "issue" "crossbar to issue register and skid" {synthesis {^beat_ray\[}} {through {reg {^u_issue\.(out_entry|entry|entry_warp)\[}} 2}
 segment "issue" "skid to issue register" {reg {^u_issue\.entry(_warp)?\[}} {through {reg {^u_issue\.out_entry\[}} 2}
 segment "issue" "issue register to north pins" {reg {^u_issue\.out_entry\[}} {port {^issue_(ray|warp|group|lane_valid|phase)\[}}
 
 bus "compaction write"
 station "compaction write" "compaction buffer" {^u_compaction_buffer\.gen_slot\[}
-segment "compaction write" "crossbar to compaction buffer" {net {^beat_ray\[}} {reg {^u_compaction_buffer\.gen_slot\[}}
-segment "compaction write" "crossbar to bank pins" {net {^beat_ray\[}} [list through $bank_write 6]
+segment "compaction write" "crossbar to compaction buffer" {synthesis {^beat_ray\[}} {reg {^u_compaction_buffer\.gen_slot\[}}
+segment "compaction write" "crossbar to bank pins" {synthesis {^beat_ray\[}} [list through $bank_write 6]
 segment "compaction write" "compaction buffer to bank pins" {reg {^u_compaction_buffer\.gen_slot\[}} \
   [list through $bank_write 6]
 
@@ -341,9 +342,62 @@ proc sink_candidates {spec} {
   return $found
 }
 
+# Synthesis drives the crossbar's output beat_ray through buffers, and the
+# placement's remove_buffers keeps each buffer's input net, so the name is
+# gone from the layout. A synthesis source is therefore found in the
+# synthesis netlist: the gates whose outputs feed the buffers of the nets that
+# match, which keep their names through the flow.
+proc synthesis_gates {pattern} {
+  if {[catch {open $::synth_netlist} file]} {
+    if {"cannot read the synthesis netlist $::synth_netlist" ni $::failures} {
+      lappend ::failures "cannot read the synthesis netlist $::synth_netlist"
+    }
+    return {}
+  }
+  # instances and connections: "  MASTER NAME (" then ".PIN(NET)," lines
+  set buffered [dict create]
+  set connections {}
+  set inst {}
+  set master {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s+(\S+)\s+(\S+)\s+\($} $line -> master inst]} {
+      set inst [plain $inst]
+      continue
+    }
+    if {$inst eq {} || ![regexp {^\s+\.(\w+)\((.*)\),?$} $line -> pin net]} continue
+    set net [plain [string trim $net]]
+    lappend connections $inst $pin $net
+    if {$pin eq "Y" && [regexp {^BUF} $master] && [regexp $pattern $net]} {
+      dict set buffered $inst 1
+    }
+  }
+  close $file
+  # the buffers' input nets, then the gates that drive them
+  set inputs [dict create]
+  foreach {inst pin net} $connections {
+    if {$pin eq "A" && [dict exists $buffered $inst]} {
+      dict set inputs $net 1
+    }
+  }
+  set found {}
+  foreach {inst pin net} $connections {
+    if {![dict exists $inputs $net] || [dict exists $buffered $inst]} continue
+    set db_inst [$::block findInst $inst]
+    if {$db_inst eq "NULL"} continue
+    set iterm [$db_inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
 proc source_pins {spec sink} {
   set found {}
   switch [lindex $spec 0] {
+    synthesis {
+      set found [synthesis_gates [lindex $spec 1]]
+    }
     macro {
       foreach inst [$::block getInsts] {
         if {![[$inst getMaster] isBlock] || ![regexp [lindex $spec 1] [plain [$inst getName]]]} continue

@@ -23,11 +23,16 @@ expect_failure() {
   fi
 }
 
+# the crossbar's output is found through the synthesis netlist of the build
+export SYNTH_NETLIST="$build/1_synth.v"
+
 # the bus names are checked before the routing, so the placed database will do
 expect_failure missing_bus "bus missing source, segment .* no net matches" ROUTED_ODB="$build/3_place.odb" \
   EXTRA_BUSES=tests/cases/bus_plan/missing_bus.tcl
 expect_failure unrouted "$build/3_place.odb has neither routed wires nor global-route guides" \
   ROUTED_ODB="$build/3_place.odb"
 expect_failure no_database "cannot read" ROUTED_ODB="$out/no_such.odb"
+expect_failure no_netlist "cannot read the synthesis netlist" ROUTED_ODB="$build/3_place.odb" \
+  SYNTH_NETLIST="$out/no_such.v"
 
 exit $status
