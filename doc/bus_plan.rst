@@ -268,7 +268,12 @@ build folder.
 
 Each bus is split into segments, and each segment is given by a source and a
 sink in netlist terms (bank pins, register names, ports or bus net names).
-Synthesis flattened the design, so the names follow the RTL hierarchy. A bit
+Synthesis flattened the design, so the names follow the RTL hierarchy. The
+crossbar's output, ``beat_ray``, is driven through buffers in the synthesis
+netlist, and the placement's ``remove_buffers`` keeps each buffer's input
+net, so that name is gone from the layout: its bits are the gates that drive
+those buffers in the synthesis netlist (``SYNTH_NETLIST``, by default
+``1_synth.v`` of the build folder), whose names the layout keeps. A bit
 is one source pin. From it the script follows the nets through buffers and
 inverters to the sinks. For the segments that end at the bank pins it also
 passes through the gates of the write-data select, at most six deep. Loads
@@ -310,12 +315,12 @@ horizontal signal segments on the layer that cross the line, or of guides
 whose end gcell centres lie on either side of it. The percentage is used over
 available tracks.
 
-The script stops with an error when the database cannot be read, when a bus
-segment or station matches nothing in the netlist, or when the database has
-neither routed wires nor guides. ``make bus-plan-cases`` runs
-``tests/cases/bus_plan/run.sh``, in which a bus name that the netlist does not
-have, the placed database and a missing database must each fail with their own
-message.
+The script stops with an error when the database or the synthesis netlist
+cannot be read, when a bus segment or station matches nothing in the netlist,
+or when the database has neither routed wires nor guides. ``make
+bus-plan-cases`` runs ``tests/cases/bus_plan/run.sh``, in which a bus name
+that the netlist does not have, the placed database, a missing database and a
+missing synthesis netlist must each fail with their own message.
 
 Measured lengths and track use
 ------------------------------
