@@ -127,6 +127,24 @@ if {$eco_add_cells} {
   # the wires of every net that the repairs touch.
   global_route -start_incremental {*}$eco_global_route_args
 
+  # clock gates whose flops' clock pins are over the slew threshold at SS
+  # take the stronger gate, ahead of the repairs that follow the new arrivals
+  set strengthened 0
+  foreach inst [get_cells -filter "ref_name=~${gate_clone_drive}_ASAP7_75t_*"] {
+    set worst 0
+    set net [get_nets -of_objects [get_pins [get_full_name $inst]/GCLK]]
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $eco_clock_gate_slew} continue
+    set db_inst [sta::sta_to_db_inst $inst]
+    regsub "^${gate_clone_drive}_" [[$db_inst getMaster] getName] "${eco_clock_gate_drive}_" name
+    $db_inst swapMaster [[ord::get_db] findMaster $name]
+    incr strengthened
+  }
+  puts "eco: $strengthened clock gates to $eco_clock_gate_drive"
+  report_corners "gates strengthened"
+
   # memories whose inputs miss setup capture later, within their hold margin
   source [file dirname [info script]]/memory_skew.tcl
   skew_memory_clocks $memory_skew_input_margin $memory_skew_output_margin \

@@ -1,13 +1,49 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/settings_eco.tcl
-load_stage 5_2_eco.odb
 
 # A pin next to the changes can lose its access point (DRT-1231) although its
 # net was not touched. That net's wire is destroyed as well and the route run
 # again. The error carries only its number, so the pin is read from the output.
-# The route runs apart from the ECO's timer, whose parasitics would take about
-# 4 GB beside the router's 40 GB at 14 threads. It lays the ECO's nets and then
+# A router started again in the same session keeps the stopped start's state:
+# on route 26's ECO the second start counted 30,773 markers at 30% of its
+# first pass where the first had none at 10% (route 27), and it had grown to
+# 40.5 GB. So each start is a process of its own, which loads the ECO's
+# database, destroys the wires of the nets that earlier starts named, and
+# writes the nets of a DRT-1231 to a file and stops with status 3. This
+# process holds no database while a start runs, and the ECO's timer stays out
+# of the router's 40 GB at 14 threads. The route lays the ECO's nets and then
 # repairs the markers (settings_eco.tcl).
+set again_file $build/5_3_eco_route_again.txt
+if {![info exists ::env(ECO_ROUTE_START)]} {
+  file delete -force $again_file
+  set start 0
+  while 1 {
+    if {[catch {exec env ECO_ROUTE_START=$start openroad -no_splash -threads [thread_count] -exit \
+                  [info script] >@ stdout 2>@ stderr}]} {
+      lassign $::errorCode kind pid status
+      if {$kind ne "CHILDSTATUS" || $status != 3 || [incr start] > 4} {
+        error "eco route: router start $start failed ($::errorCode)"
+      }
+      continue
+    }
+    break
+  }
+  load_stage 5_3_eco_route.odb
+  # extracted timing of the routed ECO
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_3_eco_route.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_3_eco_route.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $flow_sdc
+  report_corners "eco route"
+  exit
+}
+
+load_stage 5_2_eco.odb
+
 proc pin_net {inst_name term_name} {
   set block [ord::get_db_block]
   foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
@@ -19,6 +55,25 @@ proc pin_net {inst_name term_name} {
   error "DRT-1231: no instance $inst_name"
 }
 
+# nets that earlier starts named lose their wires and keep their guides
+set again {}
+if {[file exists $again_file]} {
+  set file [open $again_file]
+  set again [split [string trim [read $file]] \n]
+  close $file
+}
+foreach name $again {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco route: no net $name"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco route: start $::env(ECO_ROUTE_START), [llength $again] nets of earlier starts routed again"
+
 # The router runs only when some net has lost its wires, since its first pass
 # visits every window (route 25).
 set unrouted 0
@@ -28,27 +83,46 @@ foreach net [[ord::get_db_block] getNets] {
   incr unrouted
 }
 puts "eco route: $unrouted nets without wires"
+
+# Track assignment lays every net that has guides, and the nets that keep
+# their wires keep the global route's guides in the database: on route 24's
+# ECO it laid all 106,000 of them again over their own wires, and the first
+# pass counted 86,015 markers (route 25). So the guides of the nets that keep
+# their wires are held out of the router; passes 0 to 2 then lay only the nets
+# without wires, since the router leaves a net with wires alone there.
+set held_nets 0
+set held 0
+foreach net [expr {$unrouted > 0 ? [[ord::get_db_block] getNets] : {}}] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set guides [llength [$net getGuides]]
+  if {$guides == 0} continue
+  incr held_nets
+  incr held $guides
+  $net clearGuides
+}
+puts "eco route: $held guides of $held_nets nets with wires held out"
+
 file delete -force $build/reports/5_3_eco_route_drc.rpt
 
-set attempts 0
-while {$unrouted > 0} {
+if {$unrouted > 0} {
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter $eco_droute_end_iteration \
                        -output_drc $build/reports/5_3_eco_route_drc.rpt -drc_report_iter_step 8 \
                        -verbose 1} message]
   set output [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline -line {Pin (\S+)/([^/\s]+) does not have access point} $output]
-  if {$message ne "DRT-1231" || $pins eq {} || [incr attempts] > 4} {
-    error $message
-  }
-  foreach {line inst_name term_name} $pins {
-    set net [pin_net $inst_name $term_name]
-    puts "eco route: no access point at $inst_name/$term_name, net [$net getName] routed again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  if {$failed} {
+    set pins [regexp -all -inline -line {Pin (\S+)/([^/\s]+) does not have access point} $output]
+    if {$message ne "DRT-1231" || $pins eq {}} {
+      error $message
     }
+    set file [open $again_file a]
+    foreach {line inst_name term_name} $pins {
+      set net [pin_net $inst_name $term_name]
+      puts "eco route: no access point at $inst_name/$term_name, net [$net getName] routed again"
+      puts $file [$net getName]
+    }
+    close $file
+    exit 3
   }
 }
 
@@ -66,13 +140,3 @@ if {$unrouted > 0} {
 
 save_stage 5_3_eco_route.odb
 
-# extracted timing of the routed ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_eco_route.spef
-}
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-report_corners "eco route"

@@ -4,14 +4,16 @@ set eco_repair_tns 100
 set eco_setup_iterations 200
 set eco_hold_margin 10
 
-# An ECO that adds or moves cells needs the router again: on route 24's
-# database its first pass counted 86,015 markers, with about 7,900 nets to
-# lay (route 25), and the repair would take about as long as the detailed
-# route. The ECO therefore only swaps cells between the L and SL flavours,
-# whose pins and metal are the same, so that every wire stays. Each pass
-# swaps the cells on every path within the margin, and the next pass reads
-# the new timing.
-set eco_add_cells 0
+# The ECO adds cells (memory clock pads, stronger clock gates, repair_design's
+# buffers, setup moves and hold buffers), so its nets are routed again. On
+# route 24's database the router's first pass after such an ECO counted
+# 86,015 markers (route 25), since track assignment laid again every net that
+# kept its wires; the ECO route now holds those nets' guides out
+# (eco_route.tcl). With eco_add_cells 0 the ECO only swaps cells between the
+# L and SL flavours, whose pins and metal are the same, so that every wire
+# stays: each pass swaps the cells on every path within the margin, and the
+# next pass reads the new timing.
+set eco_add_cells 1
 set eco_swap_passes 6
 
 # Useful skew at the memories (memory_skew.tcl), with eco_add_cells only. On route 24, extracted, the
@@ -26,12 +28,22 @@ set memory_skew_output_margin 40
 set memory_skew_hold_margin $eco_hold_margin
 set memory_skew_passes 8
 
+# Gate clones drive their flops with no buffer below them (settings_route.tcl).
+# On route 26, at TT, 487 clock pins under 26 ICGx4 gates of 24 flops read up
+# to 71.9 ps against the 60 ps limit; those gates read 85.5 to 98.4 ps at SS,
+# where the flow times. An ICGx6p67DC in place of such a gate took its flops
+# from 62.8 to 40.3 ps at TT and 12 ps earlier. Gates whose flops read more
+# than the threshold at SS (76 of 2,025 on route 26, about 52 ps at TT) take
+# the stronger gate.
+set eco_clock_gate_slew 75
+set eco_clock_gate_drive ICGx6p67DC
+
 # On a database that has wires, the router's passes 0 to 2 lay only the nets
 # without wires, and its marker repair starts at pass 3. Pass 0 visits every
 # window (about 30 minutes here at 14 threads), while later passes visit only
 # windows with markers, so the ECO's nets and the marker repair are routed in
 # one run of the router rather than two, which would visit every window twice.
-set eco_droute_end_iteration 10
+set eco_droute_end_iteration 12
 
 # The incremental global route of the changed nets sees the routed wires'
 # tracks as used, so it starts with overflow (1,091 for 901 nets moved on
