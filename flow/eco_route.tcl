@@ -11,8 +11,7 @@ source [file dirname [info script]]/settings_eco.tcl
 # database, destroys the wires of the nets that earlier starts named, and
 # writes the nets of a DRT-1231 to a file and stops with status 3. This
 # process holds no database while a start runs, and the ECO's timer stays out
-# of the router's 40 GB at 14 threads. The route lays the ECO's nets and then
-# repairs the markers (settings_eco.tcl).
+# of the router's 40 GB at 14 threads.
 set again_file $build/5_3_eco_route_again.txt
 if {![info exists ::env(ECO_ROUTE_START)]} {
   file delete -force $again_file
@@ -84,23 +83,24 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco route: $unrouted nets without wires"
 
-# Track assignment lays every net that has guides, and the nets that keep
-# their wires keep the global route's guides in the database: on route 24's
-# ECO it laid all 106,000 of them again over their own wires, and the first
-# pass counted 86,015 markers (route 25). So the guides of the nets that keep
-# their wires are held out of the router; passes 0 to 2 then lay only the nets
-# without wires, since the router leaves a net with wires alone there.
-set held_nets 0
-set held 0
+# When the router runs, it lays every net again from its guides. On route
+# 26's ECO an incremental route, with the guides of the nets that kept their
+# wires held out of track assignment, counted 96,310 markers after its first
+# pass, as many as a first route, in every layer, and 17,686 after pass 1,
+# which like pass 2 rips up only the nets without wires; its starts stopped
+# three times on DRT-1231, the last at pass 2, at pins of nets that had kept
+# their wires (route 27). Laid again from the guides, every pin gets its access points,
+# and the first passes rip up every net, as on the detailed route.
+set destroyed 0
 foreach net [expr {$unrouted > 0 ? [[ord::get_db_block] getNets] : {}}] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set guides [llength [$net getGuides]]
-  if {$guides == 0} continue
-  incr held_nets
-  incr held $guides
-  $net clearGuides
+  if {[llength [$net getGuides]] == 0} {
+    error "eco route: net [$net getName] has wires but no guides"
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
 }
-puts "eco route: $held guides of $held_nets nets with wires held out"
+puts "eco route: wires of $destroyed more nets destroyed, every net laid from its guides"
 
 file delete -force $build/reports/5_3_eco_route_drc.rpt
 

@@ -5,14 +5,16 @@ set eco_setup_iterations 200
 set eco_hold_margin 10
 
 # The ECO adds cells (memory clock pads, stronger clock gates, repair_design's
-# buffers, setup moves and hold buffers), so its nets are routed again. On
-# route 24's database the router's first pass after such an ECO counted
-# 86,015 markers (route 25), since track assignment laid again every net that
-# kept its wires; the ECO route now holds those nets' guides out
-# (eco_route.tcl). With eco_add_cells 0 the ECO only swaps cells between the
-# L and SL flavours, whose pins and metal are the same, so that every wire
-# stays: each pass swaps the cells on every path within the margin, and the
-# next pass reads the new timing.
+# buffers, setup moves and hold buffers), so the router runs again. On a
+# routed database its first pass counted about as many markers as a first
+# route, with every net that kept its wires laid again by track assignment
+# (86,015 on route 24's database, route 25) and with their guides held out
+# (96,310 on route 26's, route 27), so the ECO route lays every net again
+# from its guides (eco_route.tcl). With eco_add_cells 0 the ECO only swaps
+# cells between the L and SL flavours, whose pins and metal are the same, so
+# that every wire stays and the router does not run: each pass swaps the
+# cells on every path within the margin, and the next pass reads the new
+# timing.
 set eco_add_cells 1
 set eco_swap_passes 6
 
@@ -33,17 +35,14 @@ set memory_skew_passes 8
 # to 71.9 ps against the 60 ps limit; those gates read 85.5 to 98.4 ps at SS,
 # where the flow times. An ICGx6p67DC in place of such a gate took its flops
 # from 62.8 to 40.3 ps at TT and 12 ps earlier. Gates whose flops read more
-# than the threshold at SS (76 of 2,025 on route 26, about 52 ps at TT) take
+# than the threshold at SS (77 of 2,025 on route 26, about 52 ps at TT) take
 # the stronger gate.
 set eco_clock_gate_slew 75
 set eco_clock_gate_drive ICGx6p67DC
 
-# On a database that has wires, the router's passes 0 to 2 lay only the nets
-# without wires, and its marker repair starts at pass 3. Pass 0 visits every
-# window (about 30 minutes here at 14 threads), while later passes visit only
-# windows with markers, so the ECO's nets and the marker repair are routed in
-# one run of the router rather than two, which would visit every window twice.
-set eco_droute_end_iteration 12
+# The ECO route lays every net again from its guides (eco_route.tcl), so its
+# passes are those of the detailed route (settings_route.tcl).
+set eco_droute_end_iteration $droute_end_iteration
 
 # The incremental global route of the changed nets sees the routed wires'
 # tracks as used, so it starts with overflow (1,091 for 901 nets moved on
