@@ -326,20 +326,21 @@ Measured lengths and track use
 ------------------------------
 
 The tables are generated from the CSV files that ``make bus-plan`` writes.
-They come from route 14, the first pass of the detailed route on the current
-netlist and floorplan (routes 12 and 14), which still has 99,122 router
-markers, so the lengths are those of an unfinished route. Every cut through
-both wings uses at most 67.3% of its available M4 and M6 tracks (M6 at the
-east inner column), so the wings carry their horizontal buses, as review
-finding R5 required. The lengths are farther from the plan. The bank write
-data runs up to 447.0 um of wire against the 115 um planned (the west outer
-column), which shows that placement does not keep the write-data selects at
-each wing's spine side. The compaction and return writes reach the banks
-over up to 467 and 489 um of path, and the launch queue over 675 um. The
-retire bus now ends in the two output entries, which the read pointer
-selects at the east pins. Of the measured nets' pins, 42 are reached by no
-wire, because the route still has markers. On route 1 (previous netlist,
-one repair pass) the cuts used at most 58.7%, the bank write data ran up to
-441.6 um and the launch register reached the banks over 763 um.
+They come from route 27, the ECO route's pass 7 on the current netlist and
+floorplan, which still has 3,837 router markers, so the lengths are those of
+a route that is not clean. Every cut through both wings uses at most 64.6%
+of its available M4 and M6 tracks (M4 at the east spine edge), so the wings
+carry their horizontal buses, as review finding R5 required. The lengths are
+farther from the plan. The bank write data runs up to 423.8 um of wire
+against the 115 um planned (the west outer column), which shows that
+placement does not keep the write-data selects at each wing's spine side.
+The compaction and return writes reach the banks over up to 432 and 461 um
+of path, and the launch queue over 774 um. The retire bus ends in the two
+output entries, which the read pointer selects at the east pins. Of the
+measured nets' pins, 10 are reached by no wire, because the route still has
+markers. On route 14's first pass (99,122 markers) the cuts used at most
+67.3% and the bank write data ran up to 447.0 um; on route 1 (previous
+netlist, one repair pass) the cuts used at most 58.7%, the bank write data
+ran up to 441.6 um and the launch register reached the banks over 763 um.
 
 .. include:: bus_plan_measured.rst

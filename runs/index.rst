@@ -538,6 +538,14 @@ views, so every figure here is an estimate.
      - 0
      - 3,016 router markers after pass 7 (90,210 after the first pass)
      - not recorded
+   * - :doc:`route-27`
+     - ECO with cells on route 26's routed database (77 stronger clock gates, 19 memory clock pads, slew, setup and hold repair), then every net laid again to pass 7; the incremental ECO route was stopped; no sign-off run
+     - -133.1 routed after the ECO route (245 endpoints); -5.3 after the ECO's repair, before its route
+     - -3.37 routed; -0.05 after the ECO's repair
+     - +11.0 SS, -4.0 FF (1 endpoint) routed; +13.3 SS, +10.0 FF after the ECO's repair
+     - 0 (the ECO's incremental global route)
+     - 3,837 router markers after pass 7 (93,503 after the first pass)
+     - not recorded
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.

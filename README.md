@@ -10,8 +10,9 @@ with one clock at 1.125 GHz and 18 SRAM macros.
 
 ![routed design](doc/layout.png)
 
-Routed layout of run route 26 (RTL of commit 8bb3d2b, flow of commit 127f3b0,
-after its ECO), drawn from its GDS by `scripts/gds_picture.py`: M6 across the
+Routed layout of run route 27 (RTL of commit 8bb3d2b, the ECO with cells on
+route 26's routed database and every net laid again, flow of commit
+a6f6092), drawn from its GDS by `scripts/gds_picture.py`: M6 across the
 wings in purple, M7 down the spine in teal, M4 and M5 in red and yellow, M2
 and M3 below them.
 The memories are empty cells of the stream, so only their pins show. The
@@ -25,35 +26,40 @@ the reads and return writes, so it is stored within 25 cycles of its
 acceptance (commit 8bb3d2b, design review S5 and S6). That RTL has been laid
 out from synthesis to GDS in run route 26 (`runs/route-26.rst`, flow of
 commit 127f3b0): placement 32 and tree 20 meet their targets, the global
-route has no overflow and meets setup after repair, the detailed route ends
-with 3,016 router markers after pass 7, and after the ECO's flavour swaps,
-which keep every wire, setup at SS misses by 28.2 ps on 41 bank write
-inputs and hold at FF by 14.9 ps on 66 endpoints. The complete `signoff
-run` on its GDS (2 h 31 min) ends in SIGNOFF FAIL. The function, logic,
-placement, grid, power and constraint checks pass; slack, signal and clock
-slew, static drop, routing (3,071 markers, 1,073 shorts), DRC and LVS (150
-shorted nets) fail. Its two failed checks failed on pending rows that no
-longer had a miss under them; those rows are gone, and every miss now
-stands in `signoff/pending` with that run's figures. The run was not
-repeated with the new rows.
+route has no overflow and meets setup after repair, and the detailed route
+ends with 3,016 router markers after pass 7. Run route 27
+(`runs/route-27.rst`, flow of commit a6f6092) took route 26's routed
+database through the ECO with cells: 77 stronger clock gates, 19 memory
+clock pads, 268 slew buffers, 1,914 resized cells and 369 hold buffers took
+setup at SS from -114.8 to -5.3 ps and hold to +10.0 ps at FF before
+routing. Its ECO route then laid every net again from its guides and ends
+with 3,837 router markers after pass 7; extracted, setup at SS is
+-133.1 ps over 245 endpoints (TNS -3.37 ns) and hold +11.0 ps at SS and -4.0 ps at FF on one endpoint. No sign-off run has read route 27's GDS. The
+complete `signoff run` on route 26's GDS (2 h 31 min) ended in SIGNOFF FAIL:
+the function, logic, placement, grid, power and constraint checks passed;
+slack, signal and clock slew, static drop, routing (3,071 markers, 1,073
+shorts), DRC and LVS (150 shorted nets) failed. Its two failed checks failed
+on pending rows that no longer had a miss under them; those rows are gone,
+and every miss stands in `signoff/pending` with that run's figures.
 
 ## Targets and results
 
 Sign-off figures come from the complete sign-off run on route 26 (RTL of
 commit 8bb3d2b, stages of commit 127f3b0, 8 threads and 14 for the routing
 stages), whose figures are in `runs/signoff.csv` (`runs/route-26.rst`,
-Sign-off), and the flow's figures of the same run from the same record. Function figures of the sign-off run
-(bench, coverage, mutants) equal those of commit a1883f6, where the 12-lane
-bench also ran. Figures of route-1 (RTL of commit 3cb80ae), the first
-routed GDS, and of route 24 and its ECO, route 25 (RTL of commit c8a7fa6),
-are named as such. Older runs are listed in `runs/index.rst`.
+Sign-off). Route 27's figures are the flow's own (`runs/route-27.rst`):
+sign-off has not read its GDS. Function figures of the sign-off run (bench,
+coverage, mutants) equal those of commit a1883f6, where the 12-lane bench
+also ran. Figures of route-1 (RTL of commit 3cb80ae), the first routed GDS,
+and of route 24 and its ECO, route 25 (RTL of commit c8a7fa6), are named as
+such. Older runs are listed in `runs/index.rst`.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
-| setup at SS, routed | no violation | route 26: -28.2 ps, TNS -0.42 ns, 41 endpoints (memory inputs) after the ECO's flavour swaps, in sign-off as in the flow; -114.8 ps, TNS -65.9 ns, 2,287 endpoints extracted before the swaps; TT and FF and the output ports met; route-1: -420 ps, 6,905 endpoints | sign-off slack; runs/route-26 | open |
+| setup at SS, routed | no violation | route 27, the flow's extraction after the ECO route: -133.1 ps, TNS -3.37 ns, 245 endpoints; -5.3 ps, 20 endpoints after the ECO's repair, before its route; route 26 in sign-off: -28.2 ps, TNS -0.42 ns, 41 endpoints (memory inputs) after the ECO's flavour swaps, -114.8 ps, TNS -65.9 ns, 2,287 endpoints extracted before them; TT and FF and the output ports met; route-1: -420 ps, 6,905 endpoints | runs/route-27; sign-off slack of route 26 | open |
 | setup at SS after global route and repair | no violation | current RTL: +12.8 ps, no failing endpoint, with a 20 ps repair margin (route 26; -16.2 ps before repair); previous RTL: -58.5 ps, TNS -0.51 ns, 28 endpoints (route 23) | runs/route-26, route-23 | met before detailed routing |
 | setup at SS after the tree | no violation | current RTL: -26.1 ps, TNS -0.12 ns, 18 endpoints (tree 20); previous RTL: -7.5 ps, TNS -0.06 ns, 13 endpoints (tree 19) | runs/route-26, route-23 | open (met after the global route's repair) |
-| hold at SS and FF, routed | no violation | route 26: -1.1 ps SS (1 endpoint), -7.7 ps TT (9), -14.9 ps FF (67, TNS -0.36 ns), scan links and the return buffer's inputs, in both modes; route-1: -107 ps SS, -111 ps FF | sign-off slack; runs/route-26 | open |
+| hold at SS and FF, routed | no violation | route 27, the flow's extraction after the ECO route: +11.0 ps SS, -4.0 ps FF (1 endpoint); +13.3 ps SS, +10.0 ps FF after the ECO's repair; route 26 in sign-off: -1.1 ps SS (1 endpoint), -7.7 ps TT (9), -14.9 ps FF (67, TNS -0.36 ns), scan links and the return buffer's inputs, in both modes; route-1: -107 ps SS, -111 ps FF | runs/route-27; sign-off slack of route 26 | open |
 | hold at SS and FF after global route and repair | no violation | current RTL: +17.4 ps SS, -1.8 ps FF, TNS -4.0 ps over 4 endpoints (route 26); previous RTL: +18.3 ps SS, +5.8 ps FF (route 23) | runs/route-26, route-23 | open |
 | hold at SS and FF after the tree | no violation | current RTL: +14.5 ps SS, +9.5 ps FF, 2,614 hold buffers (tree 20) | runs/route-26 | met before routing |
 | placed setup at SS | within 5% of the period, ideal clocks | current RTL: -0.7 ps on one endpoint after repair (placement 32); previous RTL: met (placements 30 and 31) | runs/route-26, route-23 | met |
@@ -65,18 +71,18 @@ are named as such. Older runs are listed in `runs/index.rst`.
 | gate-level simulation, equivalence, RTL match | pass | pass on route 26 (one of 53,022 compare points rests on 20,000 random cycles) | sign-off gatesim, equiv, rtl | met |
 | size | 75,174 cells after synthesis (frozen netlist) | 83,046 synthesized without the seventeen AO/OA masters on the current RTL (75,174 with them on the frozen RTL), 102,340 after the tree and hold repair (tree 15) | specification, Size; runs/route-16 | met |
 | utilization | 46% | 45.98% floorplan on the frozen outline, 49.9% placed | specification, Floorplan; runs/route-12 | met |
-| SLVT share | at most 28% of cells | 16.9% after the ECO's flavour swaps, 5.3% after the tree (route 26) | runs/route-26 | met |
+| SLVT share | at most 28% of cells | 7.7% after the ECO with cells (route 27); 16.9% after route 26's flavour swaps, 5.3% after the tree | runs/route-27, route-26 | met |
 | scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 986 or 987 flops (15,783), flush passes on route 26's final netlist and on the placed database, and the crossed chain fails | `make scan-shift` | met |
 | global route | no overflow | current RTL: no overflow on the first route and after both incremental routes (route 26); previous RTL: three gcells one track over after repair (route 23) | runs/route-26, route-23 | met before detailed routing |
 | clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 20: register skew 53.2 ps SS and 55.3 ps FF, insertion 428.0 ps, port flops -13.9 to +15.8 ps SS and -14.0 to +18.2 ps FF; previous RTL after routing (route 24, extracted): skew 102.5 ps SS | runs/route-26, route-24, `make clock-report` | met before routing; open after routing |
-| detailed route | no marker | current RTL: 3,016 after pass 7, 8,109 after pass 3, 90,210 after the first pass, mostly M6 in the wings' bank pin channels and spacing to the supply stacks (route 26); previous RTL: 8,791 after pass 3 (route 24) | runs/route-26, route-24 | open |
+| detailed route | no marker | current RTL: 3,837 after pass 7 of route 27's ECO route, which laid every net again (93,503 after its first pass); 3,016 after pass 7 of route 26, mostly M6 in the wings' bank pin channels and spacing to the supply stacks; previous RTL: 8,791 after pass 3 (route 24) | runs/route-27, route-26, route-24 | open |
 | DRC, LVS | SIGNOFF PASS | route 26: routing check 3,071 markers and 1,073 shorts; 15 rules that stock blocks keep fail on the 177 of 882 windows that the deck ran on (338 M7.W.2, 240 M8.S.1, 74 M7.AUX.3, 48 M6.S.1), and 150 shorted nets, among them VDD to VSS; route-1: 3,763 judged DRC markers, 1,602 shorted nets | sign-off drc, lvs | open |
 | static IR drop | at most 3% per rail | route 26: VDD 3.25%, VSS 3.82%; route-1: VDD 6.4%, VSS 29.5% | sign-off ir | open |
-| clock slew and port skew | sign-off's bars | route 26: port skew met; clock slew 71.9 ps at TT against 60 ps on 487 of 15,785 clock pins, met at SS and FF; route-1: 146 ps slew, 93 ps port skew | sign-off clocks | open |
-| signal slew | Liberty's limit, and 227 ps on every pin in the SDC | route 26: 1,088 pins over at SS, worst 353.6 ps at bank 3's write data, with none over after the global route's repair; route-1: 643 pins over, worst 711 ps | sign-off electrical; runs/route-26 | open |
+| clock slew and port skew | sign-off's bars | route 26: port skew met; clock slew 71.9 ps at TT against 60 ps on 487 of 15,785 clock pins under 26 clock gates, met at SS and FF; route 27 gives the 77 gates whose flops read over 75 ps at SS a stronger gate (40.3 ps at TT for 62.8 on one gate, on route 26's wires), not yet read by sign-off; route-1: 146 ps slew, 93 ps port skew | sign-off clocks of route 26; runs/route-27 | open |
+| signal slew | Liberty's limit, and 227 ps on every pin in the SDC | route 26: 1,088 pins over at SS, worst 353.6 ps at bank 3's write data, with none over after the global route's repair; route 27's ECO buffered the 332 nets that its repair found over, not yet read by sign-off; route-1: 643 pins over, worst 711 ps | sign-off electrical of route 26; runs/route-27 | open |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, pin tables, read back | built and read back on route 14's first pass: inputs equal to the block's slack, output setup within 4.3 ps of the block, output hold optimistic by up to 85.5 ps | doc/views.rst, `make views-check` | open (no closing database) |
-| wing track use | within the tracks of each cut | at most 67.3% of M4 and M6 on the first pass of route 14; 58.7% on route 1 | doc/bus_plan.rst | met on an unfinished route |
-| sign-off at both corners | SIGNOFF PASS | route 26: SIGNOFF FAIL; slack and clocks failed on stale pending rows, now removed; routing, ir, drc, lvs and electrical open | sign-off, route 26 | open |
+| wing track use | within the tracks of each cut | at most 64.6% of M4 and M6 after pass 7 of route 27 (3,837 markers); 67.3% on the first pass of route 14; 58.7% on route 1 | doc/bus_plan.rst | met on a route with markers |
+| sign-off at both corners | SIGNOFF PASS | route 26: SIGNOFF FAIL; slack and clocks failed on stale pending rows, now removed; routing, ir, drc, lvs and electrical open; route 27 not yet run | sign-off, route 26 | open |
 
 The memory timing rests on the macros' typical-only Liberty views, so every
 timing figure is an estimate.
@@ -140,23 +146,24 @@ timing figure is an estimate.
   database. Four strap pairs per bank column pitch, instead of six, took the
   global route from 703 overflowed gcells to 23 (runs/route-4).
 - The ECO stage reads parasitics extracted after the routed database was
-  saved, because extraction drops the router's patches. It swaps cells
-  between the L and SL flavours only, since the two abstracts have the same
-  pins and metal; a cell that would change its footprint keeps its master,
-  and a net that loses its wires stops the stage (route 25). With cells
-  allowed (`eco_add_cells`), it delays the clock of each bank whose write
-  inputs miss setup, within its read paths' slack and its FF hold
-  (specification, Clock tree), repairs, legalizes only new and resized
-  cells, and routes their nets: the incremental global route, bounded to 10
-  iterations with its overflow kept, lays their guides in minutes, and the
-  ECO route runs the router once, from the first pass to the marker repair.
-  A pin without an access point (DRT-1231) has its net routed again; the
-  rerun passed on route 25 (commits 24f0aa8, d630c90, 17acc0c). On route
-  26's routed database the flavour swaps alone took setup at SS from
-  -114.8 ps over 2,287 endpoints to -28.2 ps over 41, with 11,563 cells,
-  and every wire stayed.
+  saved, because extraction drops the router's patches. With cells allowed
+  (`eco_add_cells`, the default), it gives each clock gate whose flops read
+  over 75 ps of clock slew at SS the stronger ICGx6p67DC, delays the clock
+  of each bank whose write inputs miss setup, within its read paths' slack
+  and its FF hold (specification, Clock tree), repairs slew, setup and
+  hold, and legalizes only new and resized cells. The ECO route then lays
+  every net again from its guides with the detailed route's passes: on
+  route 26's database an incremental route counted 96,310 markers after its
+  first pass, as many as a first route, and its starts stopped three times
+  on DRT-1231 at pins of nets that had kept their wires (runs/route-27).
+  Each router start is a process of its own, and a DRT-1231 starts it again
+  with that pin's net laid anew. Without cells the ECO swaps cells between
+  the L and SL flavours only, which keeps every wire: on route 26 that took
+  setup at SS from -114.8 ps over 2,287 endpoints to -28.2 ps over 41.
 - The bus plan with lengths and track use measured on the routed database
-  (doc/bus_plan.rst).
+  (doc/bus_plan.rst). The crossbar's output, whose name the placement's
+  buffer removal drops, is found by its driving gates in the synthesis
+  netlist.
 - The planned size is the frozen netlist's 75,174 cells instead of the
   statement of work's estimate of 50,000, with a split by unit from `make
   size-table` (specification, Size).
@@ -214,30 +221,33 @@ timing figure is an estimate.
 
 - Detailed routing does not converge. Route 26's detailed route left 3,016
   markers after pass 7, in 1 h 55 min at 14 threads and 40.4 GB, and its
-  last three passes took 3,481 only to 3,016. The spine's M2 and M3 markers
-  of pass 3 are gone. About 2,100 of the rest lie on M6 in columns at the
+  last three passes took 3,481 only to 3,016. Route 27's ECO route, which
+  laid every net of the ECO'd block again, left 3,837 after pass 7 (2 h 46
+  min at 14 threads, 41.2 GB peak), more than route 26 in the east inner
+  column's pin channel (x 270 to 310 um) and at x 220 um in the spine.
+  About two thirds of the markers of both lie on M6 in columns at the
   wings' bank pin channels and the spine's edges: shorts and end-of-line
-  keep-outs between the buses, and spacing to the supply stacks (1,314 of
-  the 3,016 markers involve a supply net).
-- Routed and extracted, route 26 lost 127.6 ps of setup against the global
-  route's repaired +12.8 ps, and the ECO's flavour swaps took back 86.6 ps.
-  What is left needs cells, and so the router again: setup at SS misses by
-  up to 28.2 ps on 41 memory inputs (write data of banks 3 and 7 from the
-  return buffer's slot state, of bank 6 from the compaction buffer, of
-  banks 12 and 14 from the launch pointer and the crossbar's select copies,
-  and the phase table's read enable), and hold at FF by up to 14.9 ps on 66
-  endpoints (scan links in the crossbar and the retire queue, the return
-  buffer's inputs from the return register, the issue register). The ECO
-  with `eco_add_cells` has not run on this database; on route 24's it took
-  the router's first pass to 86,015 markers (runs/route-25). The memory
-  clock pads are limited by the FF hold into the banks (two pads on route
-  26), although the banks' hold-worst pins are write data bits with setup
-  slack to spare.
-- `make bus-plan` fails on route 26's database: synthesis drives the
-  crossbar's output nets (`beat_ray`) through buffers, `remove_buffers` at
-  global placement keeps the buffers' input nets, and the plan's three
-  segments that start at `beat_ray` find no net. The bus plan's routed
-  figures are still those of route 14's first pass.
+  keep-outs between the buses, and spacing to the supply stacks (1,592 of
+  route 27's 3,837 involve a supply net). The signal nets of route 26's M6
+  markers are mostly nets from the placement's repeaters (BUFx6f, BUFx5 and
+  BUFx3), whose loads are OAI22x1 gates (669 pins) and bank write-data pins
+  (410), and the banks' read data.
+- An ECO on the routed database that adds cells costs a whole detailed
+  route. On route 26's database an incremental route counted 96,310 markers
+  after its first pass, its incremental passes cannot rip up the nets that
+  kept their wires, and its starts stopped three times on DRT-1231; the
+  stage therefore lays every net again (runs/route-27). The repairs that add
+  cells would cost less before the detailed route, with margins set from
+  the gap between the global route's timing and the extracted one (127.6 ps
+  at SS on route 26). Not done.
+- Route 27's ECO repaired against route 26's wires (setup at SS -5.3 ps over
+  20 endpoints, hold met), and its route laid every wire again: extracted,
+  setup at SS misses by 133.1 ps over 245 endpoints (TNS -3.37 ns) and hold
+  at FF by 4.0 ps on one. Which paths miss was not read, and the ECO that
+  only swaps flavours, which keeps every wire, was not run on this
+  database. The memory clock pads are limited by the FF hold into the banks,
+  although the banks' hold-worst pins are write data bits with setup slack
+  to spare.
 - The hand-off views are built by `make views` and read back by `make
   views-check`, but only on route 14's first pass, which is not a closing
   database (doc/views.rst). The models' output hold is optimistic, they
@@ -251,11 +261,13 @@ timing figure is an estimate.
   database had read 5.5% and 6.6% at a uniform toggle rate
   (runs/placement-17); the two were not compared on one database.
 - Clock slew on route 26 is 71.9 ps at TT on 487 of the 15,785 clock pins,
-  at the return buffer's flops, against sign-off's 60 ps; SS and FF meet it,
-  and the port flops meet the port skew bar.
-- The bank write data runs up to 447.0 um against the 115 um planned, and
-  the launch queue reaches the banks over 675 um (doc/bus_plan.rst, first
-  pass of route 14).
+  at the return buffer's flops under 26 clock gates of 24 flops, against
+  sign-off's 60 ps; SS and FF meet it, and the port flops meet the port
+  skew bar. Route 27 gives the stronger gate to the 77 gates whose flops
+  read over 75 ps at SS; sign-off has not read it.
+- The bank write data runs up to 423.8 um against the 115 um planned, and
+  the launch queue reaches the banks over 774 um (doc/bus_plan.rst, route
+  27).
 - Four mutants survive, and no port can observe them (specification,
   Verification). Three change only the compaction write-back or its buffer,
   whose data is never read before every lane's return overwrites it. One
