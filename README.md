@@ -33,8 +33,9 @@ database through the ECO with cells: 77 stronger clock gates, 19 memory
 clock pads, 268 slew buffers, 1,914 resized cells and 369 hold buffers took
 setup at SS from -114.8 to -5.3 ps and hold to +10.0 ps at FF before
 routing. Its ECO route then laid every net again from its guides and ends
-with 3,837 router markers after pass 7; extracted, setup at SS is
--133.1 ps over 245 endpoints (TNS -3.37 ns) and hold +11.0 ps at SS and -4.0 ps at FF on one endpoint. No sign-off run has read route 27's GDS. The
+with 3,837 router markers after pass 7; extracted, setup at SS is -133.1
+ps over 245 endpoints (TNS -3.37 ns), and hold is +11.0 ps at SS and
+-4.0 ps at FF on one endpoint. No sign-off run has read route 27's GDS. The
 complete `signoff run` on route 26's GDS (2 h 31 min) ended in SIGNOFF FAIL:
 the function, logic, placement, grid, power and constraint checks passed;
 slack, signal and clock slew, static drop, routing (3,071 markers, 1,073
