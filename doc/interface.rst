@@ -153,10 +153,11 @@ the warp is then issued.
 A packet for a warp slot that is resident waits in the launch port until the
 slot is freed by the transfer of its ``retire_last`` record. Ray packets
 behind it wait too, so the launch port keeps the order of its rays. A
-configuration packet does not wait behind ray packets. The launch port
-accepts at most one packet per cycle. Into an otherwise idle block a full
-warp takes one cycle more than its rays, for its compaction read. With
-``LANES`` = 12, a ray's ``launch_lane`` must be below 12.
+configuration packet is accepted whenever ``launch_ready`` is high, also
+while ray packets wait. The launch port accepts at most one packet per
+cycle. Into an otherwise idle block a full warp takes one cycle more than
+its rays, for its compaction read. With ``LANES`` = 12, a ray's
+``launch_lane`` must be below 12.
 
 The launch port holds two ray packets. Outside reset ``launch_ready`` is low
 only while both are held. A ray packet for a warp slot that is not resident,
