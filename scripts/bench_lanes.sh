@@ -22,6 +22,7 @@ case $lanes in
       "+test=launch +seed=23 +warps=56 +latency=20:100"
       "+test=rate +seed=24 +latency=20 +leaf=50"
       "+test=rate +seed=25 +latency=1:60"
+      "+test=lockstep +seed=26"
     )
     ;;
   *)

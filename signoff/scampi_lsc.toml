@@ -39,6 +39,7 @@ plusargs = [
   "+test=launch +seed=12 +warps=16 +rays=8 +latency=1:2:3:4",
   "+test=launch +seed=13 +warps=56 +latency=20:100",
   "+test=rate +seed=14 +rays=12 +latency=1:6:24:60",
+  "+test=lockstep +seed=15",
 ]
 
 # reset input

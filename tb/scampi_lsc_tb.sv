@@ -111,6 +111,7 @@ module scampi_lsc_tb;
   int leaf_pct;
   int low_done;
   bit pattern_mode;
+  bit [15:0] leaf_lanes;
   bit finish_all;
   int issue_stall_pct;
   int issue_stall_max;
@@ -151,6 +152,7 @@ module scampi_lsc_tb;
   // issue-rate window
   int     window_beats;
   int     window_ret_low;
+  int     window_ret_idle;
   int     warp_beats[WARPS];
   bit     return_paused;
 
@@ -290,6 +292,7 @@ module scampi_lsc_tb;
     r = $urandom_range(99);
     if (r < done_pct) return chance(50) ? 2'd2 : 2'd3;
     if (pattern_mode) return {1'b0, step_leaf_mask[w][lane]};
+    if (leaf_lanes != 0) return {1'b0, leaf_lanes[lane]};
     return r < done_pct + leaf_pct ? 2'd1 : 2'd0;
   endfunction
 
@@ -558,6 +561,7 @@ module scampi_lsc_tb;
 
     if (armed && !at_a) begin
       if (window_open && !ret_ready) window_ret_low++;
+      if (window_open && !ret_valid) window_ret_idle++;
       return_hold = ret_ready ? 0 : return_hold + 1;
       if (return_hold > return_hold_max) return_hold_max = return_hold;
       assert (return_hold <= RETURN_HOLDOFF)
@@ -1105,6 +1109,29 @@ module scampi_lsc_tb;
     end
   endtask
 
+  // issue beats, rays and ret_ready over a window
+  task automatic measure_window(int cycles, string label);
+    window_rays = 0;
+    window_beats = 0;
+    window_ret_low = 0;
+    window_ret_idle = 0;
+    window_open = 1;
+    run(cycles);
+    window_open = 0;
+    $display("%s: %0d beats in %0d edges, %0d rays per kcycle, ret_ready low on %0d edges",
+             label, window_beats, cycles, window_rays * 1000 / cycles, window_ret_low);
+  endtask
+
+  // one beat per cycle, also across warps
+  function automatic void check_window(int cycles, string label);
+    if (window_beats != cycles)
+      fail($sformatf("%s: %0d issue beats in %0d edges", label, window_beats, cycles));
+    if (window_rays * 1000 < 4000 * cycles)
+      fail($sformatf("%s: %0d rays in %0d edges", label, window_rays, cycles));
+    if (window_ret_low != 0)
+      fail($sformatf("%s: ret_ready low on %0d edges of the window", label, window_ret_low));
+  endfunction
+
   // every warp resident, fixed return latency, no ray finishing
   task automatic test_rate();
     int rays = plusarg_int("rays", LANES);
@@ -1121,30 +1148,53 @@ module scampi_lsc_tb;
     wait_launched();
 
     foreach (latencies[i]) begin
-      int start;
+      string label = $sformatf("return latency %0d", latencies[i]);
       return_latency_min = latencies[i];
       return_latency_max = latencies[i];
       run(256);
       if (model.resident_count() != WARPS) fail($sformatf("%0d warps resident", model.resident_count()));
-
-      window_rays = 0;
-      window_beats = 0;
-      window_ret_low = 0;
-      window_open = 1;
-      start = edge_count;
-      run(window);
-      window_open = 0;
-      $display("return latency %0d: %0d beats in %0d edges, %0d rays per kcycle, ret_ready low on %0d edges",
-               latencies[i], window_beats, edge_count - start, window_rays * 1000 / (edge_count - start), window_ret_low);
-
-      // one beat per cycle, also across warps
-      if (window_beats != edge_count - start)
-        fail($sformatf("%0d issue beats in %0d edges at return latency %0d", window_beats, edge_count - start, latencies[i]));
-      if (window_rays * 1000 < 4000 * (edge_count - start))
-        fail($sformatf("%0d rays in %0d edges at return latency %0d", window_rays, edge_count - start, latencies[i]));
-      if (window_ret_low != 0)
-        fail($sformatf("ret_ready low on %0d edges of the window at return latency %0d", window_ret_low, latencies[i]));
+      measure_window(window, label);
+      check_window(window, label);
     end
+  endtask
+
+  // Each group returns whole and in issue order, and a return beat waits on every edge.
+  // Lane 0 turns leaf and the other lanes stay node, which moves every ray by one lane.
+  task automatic test_lockstep();
+    int window = plusarg_int("window", 4096);
+    string label;
+
+    full_rate();
+    auto_launch = 0;
+    leaf_lanes = 16'h0001;
+    return_latency_min = 1;
+    return_latency_max = 1;
+
+    // every warp launched and issued before the first return
+    return_paused = 1;
+    for (int w = 0; w < WARPS; w++) enqueue_warp(w, 16'((32'd1 << LANES) - 1));
+    while (beats_issued < WARPS * GROUPS) step();
+    return_paused = 0;
+    run(256);
+
+    // before the stall
+    label = {"test ", test_name, " before the stall"};
+    measure_window(1000, label);
+    if (window_ret_idle != 0) fail($sformatf("%s: no return beat offered on %0d edges", label, window_ret_idle));
+    check_window(1000, label);
+
+    // one edge with issue_ready low, which must hold a beat back
+    if (!issue_valid) fail("no issue beat waiting at the stall");
+    issue_hold = 1;
+    step();
+
+    // Taking up the held beat may cost a single ret_ready low, which is allowed, so the
+    // window opens 32 edges after the stall and judges only the sustained rate.
+    run(32);
+    label = {"test ", test_name, " after the stall"};
+    measure_window(window, label);
+    if (window_ret_idle != 0) fail($sformatf("%s: no return beat offered on %0d edges", label, window_ret_idle));
+    check_window(window, label);
   endtask
 
   // clock
@@ -1186,6 +1236,7 @@ module scampi_lsc_tb;
     force_retire_ready = 0;
     low_done = 0;
     pattern_mode = 0;
+    leaf_lanes = '0;
     config_toggle = 0;
     config_sent = 2'b01;
     finish_all = 0;
@@ -1210,6 +1261,7 @@ module scampi_lsc_tb;
     launch_age_max = 0;
     window_beats = 0;
     window_ret_low = 0;
+    window_ret_idle = 0;
     warp_beats = '{default: 0};
     return_paused = 0;
     step_records = 0;
@@ -1245,6 +1297,7 @@ module scampi_lsc_tb;
       "late":       test_late();
       "launch":     test_launch();
       "rate":       test_rate();
+      "lockstep":   test_lockstep();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_run();
