@@ -8,7 +8,7 @@ round. S1 to S3 come from a second reading of the plan against the
 requirements, in which nothing was run. S4 is different: it lists the hazards
 that the port copies, added for placement after the RTL freeze, could bring,
 and the runs that cover them. A separate reading of that change worked each
-case cycle by cycle and found no failing one. S5 and S6 are faults seen at
+case cycle by cycle and found no failing one. S5 to S7 are faults seen at
 the ports of the laid-out RTL, each with a run that fails before its fix. A
 separate reading of their fixes, worked cycle by cycle, found one more case:
 a launch packet that has waited 4 cycles refuses a compaction read, so a warp
@@ -159,3 +159,17 @@ The test names are runs of the top-level testbench (``+test=NAME``).
        first cycle loaded.
      - ``rate`` (12 rays per warp at ``LANES`` = 16), and ``make
        bench-lanes12`` (the throughput workload at ``LANES`` = 12)
+   * - S7
+     - All 64 warps are resident and every group returns whole, in issue
+       order, as soon as the return port takes it, with lane 0 turning leaf
+       so that every ray moves. After one cycle of ``issue_ready`` low each
+       return beat meets the compaction write of its own group, and the beat
+       that meets the read waits two cycles. ``ret_ready`` is then low in
+       every 13th cycle, and the issue port carries 12 beats in 13 cycles
+       (3,692 rays per 1,000 cycles).
+     - high
+     - ``ret_ready`` looks one cycle ahead. With both entries full, an entry
+       whose banks neither the held group nor the next crossbar beat can
+       take is sure to be written, so ``ret_ready`` stays high and the register
+       may move into that entry.
+     - ``lockstep``, at ``LANES`` = 16 and in ``make bench-lanes12``

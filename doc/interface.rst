@@ -225,9 +225,10 @@ lane that was never issued) is discarded, and the beat is still accepted. The
 return port accepts at most one beat per cycle.
 
 ``ret_ready`` is low only while the return register and both entries of the
-return buffer hold beats. In functional mode and from edge ``B+3`` of the last
-reset on, it is never low for more than 3 consecutive cycles, whatever the
-other ports do. A full buffer stops the all-bank read, and the first entry
+return buffer hold beats and neither entry is sure to be written in the next
+cycle (specification, Bank ports). In functional mode and from edge ``B+3`` of
+the last reset on, it is never low for more than 3 consecutive cycles,
+whatever the other ports do. A full buffer stops the all-bank read, and the first entry
 then yields its banks only to compaction writes. After the last read a bank
 takes at most two of them, one for the warp that was being issued (directly or
 through the compaction write buffer) and one for the warp that the read
@@ -352,4 +353,6 @@ always high, every group returns whole after a fixed latency and no ray
 finishes. The target is 4000.
 
 Under the same workload the return port accepts one beat per cycle and the
-launch port is idle.
+launch port is idle. This also holds when the return stream runs in step
+with the issue stream, every group returning in issue order as soon as the
+return port takes it, before and after a cycle of ``issue_ready`` low.

@@ -481,6 +481,20 @@ in the four cycles that its issue takes. The all-bank read blocks every write
 for a cycle, so a one-group compaction write buffer and a two-beat return
 buffer absorb it.
 
+The budget alone does not keep ``ret_ready`` high when the return stream runs
+in step with the issue stream. Each return beat then meets the compaction
+write of its own group, and the beat that meets the read waits two cycles, so
+after the read both buffer entries hold beats while a new beat enters the
+register. The return port therefore looks one cycle ahead. With both entries
+full no read and no urgent launch write is granted, so in the next cycle an
+entry's banks can be taken only by the held group, by the next crossbar beat
+or, for the second entry, by the first entry. The crossbar gives the banks of
+the next beat as a superset of its target (the whole group of the first beat
+after a load, the group of the next queued beat on a shift, and the current
+target while the queue holds). An entry whose banks none of these can take
+is sure to be written, so ``ret_ready`` stays high and the register's beat may
+move into that entry in the next cycle.
+
 The issue port holds three entries (the output register and a two-entry
 skid). The all-bank read is granted two edges before staging loads, and the
 warp in staging must be able to push its last two groups in that time without

@@ -34,6 +34,7 @@ module ray_crossbar #(
   output logic [3:0]                       beat_leaf,
   output logic [3:0]                       beat_moved,
   output logic [LANES-1:0]                 beat_target,
+  output logic [LANES-1:0]                 target_ahead,
   output logic [3:0][255:0]                beat_ray,
   output logic [3:0][127:0]                beat_hit,
   output logic [3:0][3:0]                  beat_thread
@@ -290,6 +291,15 @@ module ray_crossbar #(
     end else if (select_enable) begin
       bank_target <= target_next & {LANES{issue_next}};
     end
+  end
+
+  // The banks that the next beat may write, for the return port's ready. A
+  // loaded first beat counts its whole group, because its moved lanes come
+  // from the planner too late.
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_ahead
+    assign target_ahead[4*g+3:4*g] = load ? {4{load_group[0] == 2'(g)}}
+                                   : shift ? {4{issue_next & (group_beat[1] == 2'(g))}}
+                                   : bank_target[4*g+3:4*g];
   end
 
   // lane selection, by halves

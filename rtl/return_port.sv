@@ -14,6 +14,7 @@ module return_port (
   input  logic [3:0]         outstanding_slots,
   input  logic [2:0][3:0]    granted,
   input  logic               bank_read,
+  input  logic [15:0]        compact_ahead,
   output logic               register_valid,
   output logic               register_first,
   output logic [5:0]         register_warp,
@@ -36,12 +37,18 @@ module return_port (
   logic [3:0]      register_left;
   logic [1:0][3:0] buffer_left;
   logic [1:0]      buffer_busy;
+  logic [1:0]      buffer_free;
+  logic [1:0]      drain;
   logic            move;
   logic [1:0]      move_into;
   logic [1:0]      buffer_open;
   logic            hold;
   logic            register_valid_next;
   logic [1:0][3:0] buffer_slots_next;
+  logic [1:0][1:0] group_next;
+  logic [1:0][15:0] banks_next;
+  logic            full_next;
+  logic [1:0]      drain_next;
   logic            register_clk;
   logic [1023:0]   register_ray;
 
@@ -59,23 +66,42 @@ module return_port (
   assign buffer_left[0] = bank_read ? buffer_slots[0] : (buffer_slots[0] & ~granted[0]);
   assign buffer_left[1] = bank_read ? buffer_slots[1] : (buffer_slots[1] & ~granted[1]);
 
-  // the register empties into a free buffer entry or holds
+  // the register empties into a free or draining buffer entry, or holds
+  assign buffer_free[0] = !buffer_busy[0] | drain[0];
+  assign buffer_free[1] = !buffer_busy[1] | drain[1];
   assign move = register_valid & (|register_left);
-  assign move_into[0] = move & !buffer_busy[0];
-  assign move_into[1] = move & buffer_busy[0] & !buffer_busy[1];
-  assign hold = move & buffer_busy[0] & buffer_busy[1];
+  assign move_into[0] = move & buffer_free[0];
+  assign move_into[1] = move & !buffer_free[0] & buffer_free[1];
+  assign hold = move & !buffer_free[0] & !buffer_free[1];
 
   assign register_valid_next = accept | hold;
   assign buffer_slots_next[0] = move_into[0] ? register_left : buffer_left[0];
   assign buffer_slots_next[1] = move_into[1] ? register_left : buffer_left[1];
 
+  // An entry drains in the next cycle when no compaction write can take its
+  // banks there. With both entries full no read or urgent launch is granted,
+  // so only the held group, the next beat and the first entry compete. The
+  // register may then move into that entry, which keeps ret_ready high while
+  // the return stream runs in step with the issue stream.
+  assign full_next = (|buffer_slots_next[0]) & (|buffer_slots_next[1]);
+
+  for (genvar e = 0; e < 2; e++) begin : gen_drain
+    assign group_next[e] = move_into[e] ? register_group : buffer_group[e];
+    assign banks_next[e] = 16'(buffer_slots_next[e]) << (4 * group_next[e]);
+  end
+
+  assign drain_next[0] = full_next & !(|(banks_next[0] & compact_ahead));
+  assign drain_next[1] = full_next & !(|(banks_next[1] & (compact_ahead | banks_next[0])));
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       register_valid <= 1'b0;
       buffer_slots <= '0;
+      drain <= '0;
     end else begin
       register_valid <= register_valid_next;
       buffer_slots <= buffer_slots_next;
+      drain <= drain_next;
     end
   end
 
@@ -84,7 +110,7 @@ module return_port (
     if (!rst_sync_n) begin
       ret_ready <= 1'b0;
     end else begin
-      ret_ready <= !(register_valid_next & (|buffer_slots_next[0]) & (|buffer_slots_next[1]));
+      ret_ready <= !(register_valid_next & full_next) | (|drain_next);
     end
   end
 
@@ -120,11 +146,11 @@ module return_port (
     register_ray <= ret_ray;
   end
 
-  // return buffer. An empty entry takes the register's beat in every cycle
+  // return buffer. A free entry takes the register's beat in every cycle
   // that the register is valid, because the move itself waits on the grants
   // and the outstanding lookup, and its slots stay clear unless the beat moves.
-  assign buffer_open[0] = register_valid & !buffer_busy[0];
-  assign buffer_open[1] = register_valid & buffer_busy[0] & !buffer_busy[1];
+  assign buffer_open[0] = register_valid & buffer_free[0];
+  assign buffer_open[1] = register_valid & !buffer_free[0] & buffer_free[1];
 
   for (genvar e = 0; e < 2; e++) begin : gen_buffer
     logic          buffer_clk;

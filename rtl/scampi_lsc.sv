@@ -116,6 +116,8 @@ module scampi_lsc #(
   logic [3:0]              beat_leaf;
   logic [3:0]              beat_moved;
   logic [LANES-1:0]        beat_target;
+  logic [LANES-1:0]        target_ahead;
+  logic [LANES-1:0]        compact_ahead;
   logic [3:0][255:0]       beat_ray;
   logic [3:0][127:0]       beat_hit;
   logic [3:0][3:0]         beat_thread;
@@ -188,6 +190,7 @@ module scampi_lsc #(
     .outstanding_slots  (outstanding_slots),
     .granted            (return_granted),
     .bank_read          (read_grant),
+    .compact_ahead      (16'(compact_ahead)),
     .register_valid     (register_valid),
     .register_first     (register_first),
     .register_warp      (register_warp),
@@ -270,6 +273,7 @@ module scampi_lsc #(
     .compact_valid      (issue_push),
     .compact_moved      (beat_moved),
     .compact_target     (beat_target),
+    .target_ahead       (target_ahead),
     .start              (start),
     .start_warp         (start_warp),
     .start_fresh        (start_fresh),
@@ -289,6 +293,7 @@ module scampi_lsc #(
     .held_valid         (held_valid),
     .held_group         (held_group),
     .held_moved         (held_moved),
+    .compact_ahead      (compact_ahead),
     .select_held        (select_held),
     .select_compact     (select_compact),
     .select_return      (select_return),
@@ -358,6 +363,7 @@ module scampi_lsc #(
     .beat_leaf       (beat_leaf),
     .beat_moved      (beat_moved),
     .beat_target     (beat_target),
+    .target_ahead    (target_ahead),
     .beat_ray        (beat_ray),
     .beat_hit        (beat_hit),
     .beat_thread     (beat_thread)

@@ -49,6 +49,7 @@ module warp_scheduler #(
   input  logic                  compact_valid,
   input  logic [3:0]            compact_moved,
   input  logic [LANES-1:0]      compact_target,
+  input  logic [LANES-1:0]      target_ahead,
 
   // planner
   output logic                  start,
@@ -72,6 +73,7 @@ module warp_scheduler #(
   input  logic                  held_valid,
   input  logic [1:0]            held_group,
   input  logic [3:0]            held_moved,
+  output logic [LANES-1:0]      compact_ahead,
 
   // bank ports, before the read takes them
   output logic [LANES-1:0]      select_held,
@@ -279,6 +281,9 @@ module warp_scheduler #(
 
   // a group that meets the read waits one cycle in the compaction write buffer
   assign hold_capture = read_grant & compact_valid & (|compact_moved);
+
+  // banks that compaction writes may take in the next cycle
+  assign compact_ahead = ({LANES{hold_capture}} & compact_target) | target_ahead;
 
   // a read is granted only when staging loads on the edge after it. The
   // retire queue holds one beat, so two retire beats never leave on
