@@ -492,8 +492,13 @@ or, for the second entry, by the first entry. The crossbar gives the banks of
 the next beat as a superset of its target (the whole group of the first beat
 after a load, the group of the next queued beat on a shift, and the current
 target while the queue holds). An entry whose banks none of these can take
-is sure to be written, so ``ret_ready`` stays high and the register's beat may
-move into that entry in the next cycle.
+is sure to be written and is marked as draining, so ``ret_ready`` stays high
+and the register's beat may move into that entry in the next cycle. The first
+entry is not marked when the beat that would refill it covers a bank of the
+second entry, which it would then outrank in every cycle. No entry is marked
+while a launch packet for a free slot is urgent or becomes urgent on the next
+edge, because the packet needs a cycle in which an entry is empty, as the
+launch bound above assumes.
 
 The issue port holds three entries (the output register and a two-entry
 skid). The all-bank read is granted two edges before staging loads, and the
@@ -846,7 +851,7 @@ Verification
 ------------
 
 The testbench checks every transfer against the reference model and asserts
-the hold-off bound of ``ret_ready`` in every run. Four mutants of the sign-off
+the hold-off bound of ``ret_ready`` in every run. Two mutants of the sign-off
 draw change nothing that a port can see, and they stay open:
 
 .. list-table::
@@ -857,32 +862,14 @@ draw change nothing that a port can see, and they stay open:
      - Change
    * - ``compaction_buffer``, slot 0
      - one bit of the held ray inverted
-   * - ``warp_scheduler``, bank port 14
-     - the held group compare stuck true, so bank 14 also takes the held
-       group's slot 2
    * - ``warp_scheduler``, warp 23
      - the lane map select set to 1 instead of 0 at launch
-   * - ``ray_crossbar``, moved register
-     - bit 0 inverted, which changes the slot 0 write of the compaction
-       write buffer and whether the buffer captures a beat
 
 A compaction writes only lanes that it issues, and each of them stays
 outstanding until its return replaces the stored state. The warp is read again
 only when its step is complete, and a return can never leave an outstanding
 lane unwritten, so the data of a compaction write is never read. The first
-mutant changes only that data. The second also writes bank 14 of the same warp
-in the cycle after a read, with lane 14 either issued later in the same step or
-not live, and the bank cycle that it takes delays a return or launch write
-without breaking the hold-off bound.
-
-The compaction requests of the banks come from the target register, so the
-moved register only feeds the compaction write buffer. With its bit 0
-inverted, a beat that meets a read can lose the compaction write of a moved
-ray, which is never read, or the buffer writes slot 0 of the held group back
-to its own lane. That slot holds either the ray that the read has just
-returned from the same bank or no ray, and a slot without a ray belongs to a
-lane that is not live. Only the bank cycles change, which moves ``ret_ready``
-within the hold-off bound.
+mutant changes only that data.
 
 The lane map select only names which of a warp's two maps is current. A warp
 is compacted from the identity map after its launch, without a lane map read,

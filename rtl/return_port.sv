@@ -15,6 +15,7 @@ module return_port (
   input  logic [2:0][3:0]    granted,
   input  logic               bank_read,
   input  logic [15:0]        compact_ahead,
+  input  logic               launch_soon,
   output logic               register_valid,
   output logic               register_first,
   output logic [5:0]         register_warp,
@@ -47,6 +48,7 @@ module return_port (
   logic [1:0][3:0] buffer_slots_next;
   logic [1:0][1:0] group_next;
   logic [1:0][15:0] banks_next;
+  logic [15:0]     incoming_banks;
   logic            full_next;
   logic [1:0]      drain_next;
   logic            register_clk;
@@ -90,8 +92,15 @@ module return_port (
     assign banks_next[e] = 16'(buffer_slots_next[e]) << (4 * group_next[e]);
   end
 
-  assign drain_next[0] = full_next & !(|(banks_next[0] & compact_ahead));
-  assign drain_next[1] = full_next & !(|(banks_next[1] & (compact_ahead | banks_next[0])));
+  // A beat that refills the first entry must not cover the second, which it
+  // would outrank on every cycle. No entry is refilled while a launch packet
+  // is urgent, because the packet needs a cycle in which an entry is empty.
+  assign incoming_banks = accept ? (16'(ret_lane_valid) << (4 * ret_group))
+                                 : (16'(register_left) << (4 * register_group));
+
+  assign drain_next[0] = full_next & !launch_soon & !(|(banks_next[0] & compact_ahead))
+                       & !(|(incoming_banks & banks_next[1]));
+  assign drain_next[1] = full_next & !launch_soon & !(|(banks_next[1] & (compact_ahead | banks_next[0])));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -118,6 +118,7 @@ module scampi_lsc #(
   logic [LANES-1:0]        beat_target;
   logic [LANES-1:0]        target_ahead;
   logic [LANES-1:0]        compact_ahead;
+  logic                    launch_soon;
   logic [3:0][255:0]       beat_ray;
   logic [3:0][127:0]       beat_hit;
   logic [3:0][3:0]         beat_thread;
@@ -191,6 +192,7 @@ module scampi_lsc #(
     .granted            (return_granted),
     .bank_read          (read_grant),
     .compact_ahead      (16'(compact_ahead)),
+    .launch_soon        (launch_soon),
     .register_valid     (register_valid),
     .register_first     (register_first),
     .register_warp      (register_warp),
@@ -256,6 +258,7 @@ module scampi_lsc #(
     .launch_head_last   (head_last),
     .launch_granted     (head_granted),
     .launch_keep        (launch_keep),
+    .launch_soon        (launch_soon),
     .transfer_valid     (transfer_valid),
     .transfer_warp      (transfer_warp),
     .transfer_group     (transfer_group),

@@ -28,6 +28,7 @@ module warp_scheduler #(
   input  logic                  launch_head_last,
   output logic                  launch_granted,
   output logic                  launch_keep,
+  output logic                  launch_soon,
 
   // issue transfers and freed warps
   input  logic                  transfer_valid,
@@ -265,6 +266,9 @@ module warp_scheduler #(
   // so that bank had no other request in that cycle.
   assign launch_keep = !resident[launch_head_warp];
   assign launch_granted = launch_request & (!launch_lane_ok | (|write_launch));
+
+  // urgent now or from the next edge
+  assign launch_soon = launch_request & (launch_urgent | (launch_wait == LAUNCH_PATIENCE - 3'd1));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
