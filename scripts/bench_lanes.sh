@@ -23,6 +23,8 @@ case $lanes in
       "+test=rate +seed=24 +latency=20 +leaf=50"
       "+test=rate +seed=25 +latency=1:60"
       "+test=lockstep +seed=26"
+      "+test=starve +seed=27 +whole=2 +delay=5"
+      "+test=flood +seed=30 +lanes_min=1 +lanes_max=4"
     )
     ;;
   *)

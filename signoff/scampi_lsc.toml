@@ -40,6 +40,8 @@ plusargs = [
   "+test=launch +seed=13 +warps=56 +latency=20:100",
   "+test=rate +seed=14 +rays=12 +latency=1:6:24:60",
   "+test=lockstep +seed=15",
+  "+test=starve +seed=16 +whole=2 +delay=5",
+  "+test=flood +seed=18 +lanes_min=1 +lanes_max=4",
 ]
 
 # reset input

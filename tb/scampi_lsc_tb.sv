@@ -148,6 +148,7 @@ module scampi_lsc_tb;
   int     launch_wait;
   int     launch_wait_max;
   int     launch_age_max;
+  int     launch_contested;
 
   // issue-rate window
   int     window_beats;
@@ -578,6 +579,7 @@ module scampi_lsc_tb;
       if (!launch_ready && launch_bounded == 2'b11) begin
         int age = edge_count - launch_accepted[1];
         if (age > launch_age_max) launch_age_max = age;
+        if (ret_valid) launch_contested++;
         assert (age <= LAUNCH_STORE)
           else fail($sformatf("launch_ready low %0d edges after the acceptance of the older queued packet, %0d edges in a row",
                               age, launch_wait));
@@ -1197,6 +1199,103 @@ module scampi_lsc_tb;
     check_window(window, label);
   endtask
 
+  // Every warp but the last is issued whole before any return, and lane 0 turns leaf. The
+  // returns then come back to back, group 0 of most warps ahead of their other groups, while
+  // the free last slot is launched in the low lanes.
+  task automatic test_starve();
+    int whole = plusarg_int("whole", 2);
+    int delay = plusarg_int("delay", 5);
+    int rays = plusarg_int("rays", 4);
+    int free_warp = WARPS - 1;
+    pending_return_t head[$];
+    pending_return_t burst[$];
+    pending_return_t rest[$];
+    int order[$];
+    int start;
+    int returns_before;
+    int burst_end;
+
+    // the store bound shows at the ports only while a third packet waits
+    if (rays < 3 || rays > LANES) begin
+      fail($sformatf("rays %0d must lie within 3 to %0d", rays, LANES));
+      return;
+    end
+
+    full_rate();
+    auto_launch = 0;
+    leaf_lanes = 16'h0001;
+    return_latency_min = 1;
+    return_latency_max = 1;
+
+    return_paused = 1;
+    for (int w = 0; w < free_warp; w++) enqueue_warp(w, 16'((32'd1 << LANES) - 1));
+    while (beats_issued < free_warp * GROUPS) step();
+
+    // whole warps first, then group 0 of the others, then the rest
+    foreach (return_pool[i]) begin
+      if (return_pool[i].beat.warp < whole) head.push_back(return_pool[i]);
+      else if (return_pool[i].beat.group == 0) burst.push_back(return_pool[i]);
+      else rest.push_back(return_pool[i]);
+    end
+    return_pool = {head, burst, rest};
+    burst_end = returns_accepted + head.size() + burst.size();
+    return_paused = 0;
+    run(delay);
+
+    // the free slot, launched into the burst
+    for (int l = 0; l < rays; l++) order.push_back(l);
+    enqueue_order(free_warp, order);
+    start = edge_count;
+    returns_before = returns_accepted;
+    window_ret_low = 0;
+    window_ret_idle = 0;
+    window_open = 1;
+    while (launch_queue.size() == rays) step();
+    if (returns_accepted >= burst_end) fail($sformatf("warp %0d launched after the return burst", free_warp));
+    while (pending_warp[free_warp]) begin
+      step();
+      if (edge_count - start > 1000) fail($sformatf("warp %0d not launched within 1000 edges", free_warp));
+    end
+    window_open = 0;
+    $display("test %s: warp %0d launched in %0d edges, %0d returns accepted, ret_ready low on %0d edges, launch_ready low for %0d edges at most (%0d after the older queued packet)",
+             test_name, free_warp, edge_count - start, returns_accepted - returns_before, window_ret_low,
+             launch_wait_max, launch_age_max);
+    if (window_ret_idle != 0) fail($sformatf("no return beat offered on %0d edges of the launch", window_ret_idle));
+    if (launch_contested == 0) fail("launch_ready never low behind two free-slot packets with a return beat waiting");
+    run(1500);
+  endtask
+
+  // returns held back and then released in floods, while free slots are launched
+  task automatic test_flood();
+    mixed_traffic();
+    lanes_min = plusarg_int("lanes_min", 1);
+    lanes_max = plusarg_int("lanes_max", LANES);
+    if (lanes_min < 1 || lanes_max > LANES || lanes_min > lanes_max) begin
+      fail($sformatf("lanes_min %0d and lanes_max %0d must lie within 1 to %0d", lanes_min, lanes_max, LANES));
+      return;
+    end
+    early_pct = 0;
+    launch_gap_pct = 0;
+    return_gap_pct = 0;
+    split_pct = 20;
+    junk_pct = 0;
+    done_pct = 10;
+    issue_stall_pct = 0;
+    retire_stall_pct = 1;
+    retire_stall_max = 10;
+
+    for (int i = 0; i < 30; i++) begin
+      return_paused = 1;
+      run($urandom_range(150, 10));
+      return_paused = 0;
+      run($urandom_range(200, 20));
+    end
+
+    $display("test %s: launch_ready low behind two free-slot packets with a return beat waiting on %0d edges",
+             test_name, launch_contested);
+    if (launch_contested == 0) fail("launch_ready never low behind two free-slot packets with a return beat waiting");
+  endtask
+
   // clock
   initial begin
     clk = 1'b0;
@@ -1259,6 +1358,7 @@ module scampi_lsc_tb;
     launch_wait = 0;
     launch_wait_max = 0;
     launch_age_max = 0;
+    launch_contested = 0;
     window_beats = 0;
     window_ret_low = 0;
     window_ret_idle = 0;
@@ -1298,6 +1398,8 @@ module scampi_lsc_tb;
       "launch":     test_launch();
       "rate":       test_rate();
       "lockstep":   test_lockstep();
+      "starve":     test_starve();
+      "flood":      test_flood();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_run();
