@@ -10,10 +10,12 @@ that the port copies, added for placement after the RTL freeze, could bring,
 and the runs that cover them. A separate reading of that change worked each
 case cycle by cycle and found no failing one. S5 to S7 are faults seen at
 the ports of the laid-out RTL, each with a run that fails before its fix. A
-separate reading of their fixes, worked cycle by cycle, found one more case:
-a launch packet that has waited 4 cycles refuses a compaction read, so a warp
-completed beside it is issued after 6 cycles instead of 5. The latency of 5
-cycles is now stated with an empty launch port. No requirement was eased.
+separate reading of the S5 and S6 fixes, worked cycle by cycle, found one
+more case: a launch packet that has waited 4 cycles refuses a compaction
+read, so a warp completed beside it is issued after 6 cycles instead of 5.
+The latency of 5 cycles is now stated with an empty launch port. A separate
+reading of the S7 fix, with simulations of its own, found S8, whose run also
+fails before its fix. No requirement was eased.
 
 The test names are runs of the top-level testbench (``+test=NAME``).
 
@@ -173,3 +175,17 @@ The test names are runs of the top-level testbench (``+test=NAME``).
        take is sure to be written, so ``ret_ready`` stays high and the register
        may move into that entry.
      - ``lockstep``, at ``LANES`` = 16 and in ``make bench-lanes12``
+   * - S8
+     - With the look-ahead of S7, every warp but one is issued, and then
+       group 0 of warps 2 to 62 returns back to back. Each beat refills the
+       first buffer entry on the edge that writes it, so the second entry,
+       which the first outranks, waits while the buffer stays full for about
+       60 cycles. Reads and urgent launch writes are refused, and a packet
+       for the free warp 63 is stored 26 cycles after its acceptance, against
+       the bound of 25.
+     - high
+     - The first entry is not refilled by a beat that covers a bank of the
+       second, and no entry is refilled while a launch packet is urgent or
+       becomes urgent on the next edge.
+     - ``starve``, at ``LANES`` = 16 and in ``make bench-lanes12``, and the
+       launch bound in every run
