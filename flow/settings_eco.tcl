@@ -14,8 +14,10 @@ set eco_hold_margin 10
 # cells between the L and SL flavours, whose pins and metal are the same, so
 # that every wire stays and the router does not run: each pass swaps the
 # cells on every path within the margin, and the next pass reads the new
-# timing.
-set eco_add_cells 1
+# timing. The flavour swaps alone took route 26 to -28.2 ps at SS, while the
+# cells and the route after them ended route 27 at -133.1 ps after 2 h 46
+# min of routing, so the ECO keeps the wires.
+set eco_add_cells 0
 set eco_swap_passes 6
 
 # Useful skew at the memories (memory_skew.tcl), with eco_add_cells only. On route 24, extracted, the
