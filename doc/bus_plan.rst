@@ -326,21 +326,23 @@ Measured lengths and track use
 ------------------------------
 
 The tables are generated from the CSV files that ``make bus-plan`` writes.
-They come from route 27, the ECO route's pass 7 on the current netlist and
-floorplan, which still has 3,837 router markers, so the lengths are those of
-a route that is not clean. Every cut through both wings uses at most 64.6%
-of its available M4 and M6 tracks (M4 at the east spine edge), so the wings
-carry their horizontal buses, as review finding R5 required. The lengths are
-farther from the plan. The bank write data runs up to 423.8 um of wire
-against the 115 um planned (the west outer column), which shows that
+They come from route 28, pass 7 of the detailed route on the current netlist
+and floorplan, which still has 3,926 router markers, so the lengths are those
+of a route that is not clean. Every cut through both wings uses at most
+66.1% of its available M4 and M6 tracks (M4 at the east spine edge), so the
+wings carry their horizontal buses, as review finding R5 required. The
+lengths are farther from the plan. The bank write data runs up to 466.7 um
+of wire against the 115 um planned (the west outer column), which shows that
 placement does not keep the write-data selects at each wing's spine side.
-The compaction and return writes reach the banks over up to 432 and 461 um
-of path, and the launch queue over 774 um. The retire bus ends in the two
-output entries, which the read pointer selects at the east pins. Of the
-measured nets' pins, 10 are reached by no wire, because the route still has
-markers. On route 14's first pass (99,122 markers) the cuts used at most
-67.3% and the bank write data ran up to 447.0 um; on route 1 (previous
-netlist, one repair pass) the cuts used at most 58.7%, the bank write data
-ran up to 441.6 um and the launch register reached the banks over 763 um.
+The compaction writes reach the banks over up to 541 um of path from the
+crossbar and 474 um from the compaction buffer, the return writes over 477
+um from the register and 468 um from the buffer, and the launch queue over
+750 um. The retire bus ends in the two output entries, which the read
+pointer selects at the east pins. On route 27's ECO route (3,837 markers)
+the cuts used at most 64.6% and the bank write data ran up to 423.8 um; on
+route 14's first pass (99,122 markers) the cuts used at most 67.3% and the
+bank write data ran up to 447.0 um; on route 1 (previous netlist, one repair
+pass) the cuts used at most 58.7%, the bank write data ran up to 441.6 um
+and the launch register reached the banks over 763 um.
 
 .. include:: bus_plan_measured.rst

@@ -546,6 +546,14 @@ views, so every figure here is an estimate.
      - 0 (the ECO's incremental global route)
      - 3,837 router markers after pass 7 (93,503 after the first pass)
      - not recorded
+   * - :doc:`route-28`
+     - the return port's look-ahead (commits 3fc7b29 and 46b1da5) from synthesis to GDS: placement 33, tree 21, detailed route to pass 7, ECO of flavour swaps only; sign-off in runs of a few checks, the clock check not read
+     - -95.4 after the ECO (562 endpoints), -137.6 routed; +9.5 at the global route after repair
+     - -11.31 after the ECO; -101.6 routed
+     - +5.2 SS, -6.4 FF (11 endpoints) after the ECO
+     - 0
+     - 3,926 router markers after pass 7 (93,992 after the first pass)
+     - 15,341.9 placed
 
 Hold is the ideal-clock figure before any hold repair for placement runs, and
 the propagated-clock figure after repair from the clock tree on.

@@ -10,80 +10,78 @@ with one clock at 1.125 GHz and 18 SRAM macros.
 
 ![routed design](doc/layout.png)
 
-Routed layout of run route 27 (RTL of commit 8bb3d2b, the ECO with cells on
-route 26's routed database and every net laid again, flow of commit
-a6f6092), drawn from its GDS by `scripts/gds_picture.py`: M6 across the
-wings in purple, M7 down the spine in teal, M4 and M5 in red and yellow, M2
-and M3 below them.
+Routed layout of run route 28 (RTL of commit 46b1da5, flow of commit
+e1a9184, from synthesis to GDS), drawn from its GDS by
+`scripts/gds_picture.py`: M6 across the wings in purple, M7 down the spine in
+teal, M4 and M5 in red and yellow, M2 and M3 below them.
 The memories are empty cells of the stream, so only their pins show. The
 placement picture of placement 21 (runs/route-9, the current floorplan) is
 `doc/placement.png`, drawn by `make picture`.
 
-The design is **not signed off**. The scheduler holds a refused compaction
-request until it is granted, so warps of three groups are issued at one beat
-per cycle, and a launch packet that has waited 4 cycles takes its bank from
-the reads and return writes, so it is stored within 25 cycles of its
-acceptance (commit 8bb3d2b, design review S5 and S6). That RTL has been laid
-out from synthesis to GDS in run route 26 (`runs/route-26.rst`, flow of
-commit 127f3b0): placement 32 and tree 20 meet their targets, the global
-route has no overflow and meets setup after repair, and the detailed route
-ends with 3,016 router markers after pass 7. Run route 27
-(`runs/route-27.rst`, flow of commit a6f6092) took route 26's routed
-database through the ECO with cells: 77 stronger clock gates, 19 memory
-clock pads, 268 slew buffers, 1,914 resized cells and 369 hold buffers took
-setup at SS from -114.8 to -5.3 ps and hold to +10.0 ps at FF before
-routing. Its ECO route then laid every net again from its guides and ends
-with 3,837 router markers after pass 7; extracted, setup at SS is -133.1
-ps over 245 endpoints (TNS -3.37 ns), and hold is +11.0 ps at SS and
--4.0 ps at FF on one endpoint. No sign-off run has read route 27's GDS. The
-complete `signoff run` on route 26's GDS (2 h 31 min) ended in SIGNOFF FAIL:
-the function, logic, placement, grid, power and constraint checks passed;
-slack, signal and clock slew, static drop, routing (3,071 markers, 1,073
-shorts), DRC and LVS (150 shorted nets) failed. Its two failed checks failed
-on pending rows that no longer had a miss under them; those rows are gone,
-and every miss stands in `signoff/pending` with that run's figures.
+The design is **not signed off**. The return port looks one cycle ahead, so
+a return stream that runs in step with the issue stream keeps `ret_ready`
+high and the issue port at one beat per cycle, and a refilled buffer entry
+never starves the other (commits 3fc7b29 and 46b1da5, design review S7 and
+S8). That RTL has been laid out from synthesis to GDS in run route 28
+(`runs/route-28.rst`, flow of commit e1a9184): tree 21 meets every clock
+target before routing, the global route has no overflow and meets setup
+(+9.5 ps) and hold at SS and FF after repair, and the detailed route ends
+with 3,926 router markers after pass 7. Extracted, setup at SS is -137.6 ps
+over 2,999 endpoints, and the ECO's flavour swaps, which keep every wire,
+take it to -95.4 ps over 563 (TNS -11.3 ns); hold is +5.2 ps at SS and
+-6.4 ps at FF on 11 endpoints. Sign-off read route 28's GDS in runs of a few
+checks each (`runs/route-28.rst`, Sign-off), not in one complete run. The
+logic, placement, grid, macro, power and goal checks pass. Slack (setup at
+SS, hold at FF, and `retire_valid` by 0.2 ps), signal slew, routing (4,008
+markers, 1,332 shorts), static drop (VDD 3.44%, VSS 4.48%), DRC and LVS
+(181 shorted nets) fail, and the clock check had not ended when the figures
+were taken. Every miss stands in `signoff/pending`, with route 28's figure
+wherever sign-off read it. The ECO with cells on a routed database, which
+lays every net again, ran at commit 70f8c19 (route 27, on route 26's
+database) and stays in `flow/eco.tcl` behind `eco_add_cells`, which the
+build leaves at 0.
 
 ## Targets and results
 
-Sign-off figures come from the complete sign-off run on route 26 (RTL of
-commit 8bb3d2b, stages of commit 127f3b0, 8 threads and 14 for the routing
-stages), whose figures are in `runs/signoff.csv` (`runs/route-26.rst`,
-Sign-off). Route 27's figures are the flow's own (`runs/route-27.rst`):
-sign-off has not read its GDS. Function figures of the sign-off run (bench,
-coverage, mutants) equal those of commit a1883f6, where the 12-lane bench
-also ran. Figures of route-1 (RTL of commit 3cb80ae), the first routed GDS,
-and of route 24 and its ECO, route 25 (RTL of commit c8a7fa6), are named as
-such. Older runs are listed in `runs/index.rst`.
+Sign-off figures of route 28 (RTL of commit 46b1da5, stages of commit
+e1a9184, 8 threads and 14 for the detailed route) come from sign-off runs of
+single checks on its GDS (`runs/route-28.rst`, Sign-off). Figures named
+route 26 come from the complete sign-off run on route 26 (RTL of commit
+8bb3d2b), whose figures are in `runs/signoff.csv`. Function figures (bench,
+coverage, mutants) are those of commit 183f9eb, where the 12-lane bench also
+ran. Figures of route-1 (RTL of commit 3cb80ae), the first routed GDS, and of
+route 27 (the ECO with cells on route 26's database) are named as such. Older
+runs are listed in `runs/index.rst`.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
-| setup at SS, routed | no violation | route 27, the flow's extraction after the ECO route: -133.1 ps, TNS -3.37 ns, 245 endpoints; -5.3 ps, 20 endpoints after the ECO's repair, before its route; route 26 in sign-off: -28.2 ps, TNS -0.42 ns, 41 endpoints (memory inputs) after the ECO's flavour swaps, -114.8 ps, TNS -65.9 ns, 2,287 endpoints extracted before them; TT and FF and the output ports met; route-1: -420 ps, 6,905 endpoints | runs/route-27; sign-off slack of route 26 | open |
-| setup at SS after global route and repair | no violation | current RTL: +12.8 ps, no failing endpoint, with a 20 ps repair margin (route 26; -16.2 ps before repair); previous RTL: -58.5 ps, TNS -0.51 ns, 28 endpoints (route 23) | runs/route-26, route-23 | met before detailed routing |
-| setup at SS after the tree | no violation | current RTL: -26.1 ps, TNS -0.12 ns, 18 endpoints (tree 20); previous RTL: -7.5 ps, TNS -0.06 ns, 13 endpoints (tree 19) | runs/route-26, route-23 | open (met after the global route's repair) |
-| hold at SS and FF, routed | no violation | route 27, the flow's extraction after the ECO route: +11.0 ps SS, -4.0 ps FF (1 endpoint); +13.3 ps SS, +10.0 ps FF after the ECO's repair; route 26 in sign-off: -1.1 ps SS (1 endpoint), -7.7 ps TT (9), -14.9 ps FF (67, TNS -0.36 ns), scan links and the return buffer's inputs, in both modes; route-1: -107 ps SS, -111 ps FF | runs/route-27; sign-off slack of route 26 | open |
-| hold at SS and FF after global route and repair | no violation | current RTL: +17.4 ps SS, -1.8 ps FF, TNS -4.0 ps over 4 endpoints (route 26); previous RTL: +18.3 ps SS, +5.8 ps FF (route 23) | runs/route-26, route-23 | open |
-| hold at SS and FF after the tree | no violation | current RTL: +14.5 ps SS, +9.5 ps FF, 2,614 hold buffers (tree 20) | runs/route-26 | met before routing |
-| placed setup at SS | within 5% of the period, ideal clocks | current RTL: -0.7 ps on one endpoint after repair (placement 32); previous RTL: met (placements 30 and 31) | runs/route-26, route-23 | met |
-| throughput | at least 4000 rays per 1000 cycles, one issue beat per cycle | 4000 (workload run); warps of three groups at one beat per cycle, 4000 (`rate` run); 4000 at `LANES` = 12 with `ret_ready` never low (`make bench-lanes12`) | sign-off bench, coverage; `make bench-lanes12` | met |
+| setup at SS, routed | no violation | route 28, extracted: -137.6 ps, TNS -101.6 ns, 2,999 endpoints; -95.4 ps, TNS -11.3 ns, 563 endpoints after the ECO's flavour swaps; the same in sign-off, -95.4 ps over 562 of 38,008 endpoints (TNS -11.31 ns), bank write data from the launch port's read pointer copy and the return buffer's slot state; TT, FF and the shift mode met, `retire_valid` misses its output budget at SS by 0.2 ps; route 26 in sign-off: -28.2 ps, 41 endpoints after its swaps; route 27 (ECO with cells, every net laid again): -133.1 ps; route-1: -420 ps | runs/route-28; sign-off slack of route 28 | open |
+| setup at SS after global route and repair | no violation | route 28: +9.5 ps, no failing endpoint, with a 20 ps repair margin (-40.4 ps, 514 endpoints before repair); route 26: +12.8 ps | runs/route-28, route-26 | met before detailed routing |
+| setup at SS after the tree | no violation | route 28: -50.3 ps, TNS -2.40 ns, 214 endpoints (tree 21); route 26: -26.1 ps, 18 endpoints (tree 20) | runs/route-28, route-26 | open (met after the global route's repair) |
+| hold at SS and FF, routed | no violation | route 28, extracted after the ECO: +5.2 ps SS, -6.4 ps FF on 11 endpoints (TNS -36 ps); sign-off: met at SS and TT, -6.4 ps at FF on 11 endpoints (scan links from the retire queue into the crossbar), in both modes; route 26 in sign-off: -1.1 ps SS, -7.7 ps TT, -14.9 ps FF (67 endpoints); route-1: -107 ps SS, -111 ps FF | runs/route-28; sign-off slack of route 28 | open |
+| hold at SS and FF after global route and repair | no violation | route 28: +16.2 ps SS, +4.5 ps FF, one hold buffer; route 26: +17.4 ps SS, -1.8 ps FF (4 endpoints) | runs/route-28, route-26 | met before detailed routing |
+| hold at SS and FF after the tree | no violation | route 28: +15.1 ps SS, +1.6 ps FF, 3,061 hold buffers (tree 21); route 26: +14.5 ps SS, +9.5 ps FF (tree 20) | runs/route-28, route-26 | met before routing |
+| placed setup at SS | within 5% of the period, ideal clocks | route 28: -49.9 ps, TNS -1.61 ns, 196 endpoints after repair, the launch port's read pointer copy to bank write data (placement 33); route 26: -0.7 ps on one endpoint (placement 32) | runs/route-28, route-26 | open (44.4 ps allowed; met after the global route's repair) |
+| throughput | at least 4000 rays per 1000 cycles, one issue beat per cycle | 4000 (workload run); warps of three groups at one beat per cycle, 4000 (`rate` run); a return stream in step with the issue stream, before and after a cycle of `issue_ready` low, 4,096 beats in 4,096 edges with `ret_ready` high (`lockstep` run; 3,781 beats and 315 edges of `ret_ready` low on the RTL before commit 3fc7b29); the same at `LANES` = 12 (`make bench-lanes12`) | sign-off bench, coverage; `make bench-lanes12` | met |
 | compaction latency | at most 6 cycles | 5 | sign-off bench | met |
-| launch store | a ray packet for a slot that is not resident stored within 25 cycles of its acceptance (interface, Launch) | asserted at the ports in every run; the older queued packet was at most 12 edges old while `launch_ready` was low | sign-off bench; `make bench-lanes12` | met |
-| coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off coverage | met |
-| mutants | sign-off's bars (85% overall, 70% control) | 90% overall (27 of 30), 95% control (19 of 20), four survivors that no port can observe | sign-off mutants | met |
-| gate-level simulation, equivalence, RTL match | pass | pass on route 26 (one of 53,022 compare points rests on 20,000 random cycles) | sign-off gatesim, equiv, rtl | met |
-| size | 75,174 cells after synthesis (frozen netlist) | 83,046 synthesized without the seventeen AO/OA masters on the current RTL (75,174 with them on the frozen RTL), 102,340 after the tree and hold repair (tree 15) | specification, Size; runs/route-16 | met |
-| utilization | 46% | 45.98% floorplan on the frozen outline, 49.9% placed | specification, Floorplan; runs/route-12 | met |
-| SLVT share | at most 28% of cells | 7.7% after the ECO with cells (route 27); 16.9% after route 26's flavour swaps, 5.3% after the tree | runs/route-27, route-26 | met |
-| scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 986 or 987 flops (15,783), flush passes on route 26's final netlist and on the placed database, and the crossed chain fails | `make scan-shift` | met |
-| global route | no overflow | current RTL: no overflow on the first route and after both incremental routes (route 26); previous RTL: three gcells one track over after repair (route 23) | runs/route-26, route-23 | met before detailed routing |
-| clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 20: register skew 53.2 ps SS and 55.3 ps FF, insertion 428.0 ps, port flops -13.9 to +15.8 ps SS and -14.0 to +18.2 ps FF; previous RTL after routing (route 24, extracted): skew 102.5 ps SS | runs/route-26, route-24, `make clock-report` | met before routing; open after routing |
-| detailed route | no marker | current RTL: 3,837 after pass 7 of route 27's ECO route, which laid every net again (93,503 after its first pass); 3,016 after pass 7 of route 26, mostly M6 in the wings' bank pin channels and spacing to the supply stacks; previous RTL: 8,791 after pass 3 (route 24) | runs/route-27, route-26, route-24 | open |
-| DRC, LVS | SIGNOFF PASS | route 26: routing check 3,071 markers and 1,073 shorts; 15 rules that stock blocks keep fail on the 177 of 882 windows that the deck ran on (338 M7.W.2, 240 M8.S.1, 74 M7.AUX.3, 48 M6.S.1), and 150 shorted nets, among them VDD to VSS; route-1: 3,763 judged DRC markers, 1,602 shorted nets | sign-off drc, lvs | open |
-| static IR drop | at most 3% per rail | route 26: VDD 3.25%, VSS 3.82%; route-1: VDD 6.4%, VSS 29.5% | sign-off ir | open |
-| clock slew and port skew | sign-off's bars | route 26: port skew met; clock slew 71.9 ps at TT against 60 ps on 487 of 15,785 clock pins under 26 clock gates, met at SS and FF; route 27 gives the 77 gates whose flops read over 75 ps at SS a stronger gate (40.3 ps at TT for 62.8 on one gate, on route 26's wires), not yet read by sign-off; route-1: 146 ps slew, 93 ps port skew | sign-off clocks of route 26; runs/route-27 | open |
-| signal slew | Liberty's limit, and 227 ps on every pin in the SDC | route 26: 1,088 pins over at SS, worst 353.6 ps at bank 3's write data, with none over after the global route's repair; route 27's ECO buffered the 332 nets that its repair found over, not yet read by sign-off; route-1: 643 pins over, worst 711 ps | sign-off electrical of route 26; runs/route-27 | open |
+| launch store | a ray packet for a slot that is not resident stored within 25 cycles of its acceptance (interface, Launch) | asserted at the ports in every run, also while the return port is flooded beside a free slot's launch (`starve`, `flood`; the RTL of commit 3fc7b29 fails both at 26 edges) | sign-off coverage and mutants; `make bench-lanes12` | met |
+| coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off coverage (commit 183f9eb) | met |
+| mutants | sign-off's bars (85% overall, 70% control) | 93.3% overall (28 of 30), 100% control (20 of 20), two survivors that no port can observe | sign-off mutants (commit 183f9eb) | met |
+| gate-level simulation, equivalence, RTL match | pass | pass on route 28 (one of 53,028 compare points rests on 20,000 random cycles) | sign-off gatesim, equiv, rtl of route 28 | met |
+| size | 75,174 cells after synthesis (frozen netlist) | 82,173 synthesized cells on the current RTL as sign-off counts them (75,174 on the frozen RTL), 97,361 after placement, 104,118 routed | specification, Size; runs/route-28 | met |
+| utilization | 46% | 45.98% floorplan on the frozen outline, 49.7% placed (route 28) | specification, Floorplan; runs/route-28 | met |
+| SLVT share | at most 28% of cells | 20.4% after route 28's flavour swaps, 5.7% placed | runs/route-28 | met |
+| scan | 16 chains of at most 1,000 flops, every chain flushed | 16 chains of 986 or 987 flops (15,785), flush passes on route 28's final netlist, and the crossed chain fails | `make scan-shift` | met |
+| global route | no overflow | route 28: no overflow on the first route and after both incremental routes; route 26 the same | runs/route-28, route-26 | met before detailed routing |
+| clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 21: register skew 61.8 ps SS and 49.7 ps FF, mean insertion 396.7 ps, port flops -27.1 to +28.3 ps SS and -20.6 to +20.0 ps FF; previous RTL after routing (route 24, extracted): skew 102.5 ps SS | runs/route-28, route-24, `make clock-report` | met before routing; open after routing |
+| detailed route | no marker | route 28: 3,926 after pass 7 (93,992 after its first pass), 2,495 of them on M6; route 26: 3,016; route 27's ECO route: 3,837 | runs/route-28, route-26, route-27 | open |
+| DRC, LVS | SIGNOFF PASS | route 28: routing check 4,008 markers in 33 rules and 1,332 shorts; 18 rules that stock blocks keep fail with 1,072 markers on the 177 of 882 windows that the deck ran on (338 M7.W.2, 238 M8.S.1, 82 M6.S.1, 72 M7.AUX.3); LVS 181 shorted nets, among them VDD to VSS; route 26: 3,071 markers, 150 shorted nets; route-1: 1,602 shorted nets | sign-off routing, drc, lvs of route 28 | open |
+| static IR drop | at most 3% per rail | route 28: VDD 3.44% (24.0 mV at a clock buffer), VSS 4.48% (31.3 mV); route 26: VDD 3.25%, VSS 3.82%; route-1: VDD 6.4%, VSS 29.5% | sign-off ir of route 28 | open |
+| clock slew and port skew | sign-off's bars | not read on route 28 (the clock check had not ended when these figures were taken); tree 21 before routing meets the port skew bar (above); route 26: port skew met, clock slew 71.9 ps at TT against 60 ps on 487 of 15,785 clock pins; route-1: 146 ps slew, 93 ps port skew | sign-off clocks of route 26 | open |
+| signal slew | Liberty's limit, and 227 ps on every pin in the SDC | route 28: 1,258 pins over at SS, worst 395 ps at bank 8's write data (832 at TT, 875 at FF), with none over after the global route's repair; route 26: 1,088 pins over at SS, worst 353.6 ps; route-1: 643 pins over, worst 711 ps | sign-off electrical of route 28 | open |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, pin tables, read back | built and read back on route 14's first pass: inputs equal to the block's slack, output setup within 4.3 ps of the block, output hold optimistic by up to 85.5 ps | doc/views.rst, `make views-check` | open (no closing database) |
-| wing track use | within the tracks of each cut | at most 64.6% of M4 and M6 after pass 7 of route 27 (3,837 markers); 67.3% on the first pass of route 14; 58.7% on route 1 | doc/bus_plan.rst | met on a route with markers |
-| sign-off at both corners | SIGNOFF PASS | route 26: SIGNOFF FAIL; slack and clocks failed on stale pending rows, now removed; routing, ir, drc, lvs and electrical open; route 27 not yet run | sign-off, route 26 | open |
+| wing track use | within the tracks of each cut | at most 66.1% of M4 and M6 after pass 7 of route 28 (3,926 markers); 64.6% on route 27, 67.3% on the first pass of route 14, 58.7% on route 1 | doc/bus_plan.rst | met on a route with markers |
+| sign-off at both corners | SIGNOFF PASS | route 28: no complete run; its single-check runs fail on routing, ir and lvs, slack and electrical; the clock check was not read; route 26: SIGNOFF FAIL | runs/route-28, route-26 | open |
 
 The memory timing rests on the macros' typical-only Liberty views, so every
 timing figure is an estimate.
@@ -98,12 +96,25 @@ timing figure is an estimate.
   that a step's retire records follow one per cycle while `retire_ready` is
   high (interface, Retire). Mutants and coverage run in CI and pass their
   bars.
-- Four more runs of the same testbench, in `[[extra_bench]]` of the sign-off
+- Seven more runs of the same testbench, in `[[extra_bench]]` of the sign-off
   configuration, launch wide warps beside small warps that traverse in the
-  low lanes, and hold warps of three groups to one issue beat per cycle.
-  Sign-off runs them under coverage and mutants. `make bench-lanes12` builds
-  the testbench with the RTL at `LANES` = 12 and runs the launch and
-  throughput tests there.
+  low lanes, hold warps of three groups to one issue beat per cycle, return
+  every group in step with the issue stream across a cycle of `issue_ready`
+  low (`lockstep`), and flood the return port while free warp slots are
+  launched (`starve`, `flood`). Sign-off runs them under coverage and
+  mutants, not under `bench`. `make bench-lanes12` builds the testbench with
+  the RTL at `LANES` = 12 and runs the launch, throughput, lock-step and
+  flood tests there.
+- The return port looks one cycle ahead: with both buffer entries full, an
+  entry whose banks no compaction write can take in the next cycle is
+  marked as draining, so `ret_ready` stays high and the return register may
+  move into that entry (commits 3fc7b29 and 46b1da5, specification, Bank
+  ports, design review S7 and S8). Before it, a return stream in step with
+  the issue stream settled after one stalled cycle into 12 issue beats in
+  13 cycles (`lockstep`: 3,781 beats in 4,096 edges, `ret_ready` low on
+  315); now `lockstep` gives 4,096 beats in 4,096 edges with `ret_ready`
+  high at `LANES` = 16 and 12. A refilled first entry no longer starves the
+  second (`starve`, `flood`).
 - RTL freeze at commit f16ae98 (specification, Size), with the outline of
   412.02 x 206.01 um that the frozen netlist gives at 46% (specification,
   Floorplan). Later RTL changes need a reason from a report, a review or a
@@ -148,7 +159,7 @@ timing figure is an estimate.
   global route from 703 overflowed gcells to 23 (runs/route-4).
 - The ECO stage reads parasitics extracted after the routed database was
   saved, because extraction drops the router's patches. With cells allowed
-  (`eco_add_cells`, the default), it gives each clock gate whose flops read
+  (`eco_add_cells` 1, as route 27 ran it), it gives each clock gate whose flops read
   over 75 ps of clock slew at SS the stronger ICGx6p67DC, delays the clock
   of each bank whose write inputs miss setup, within its read paths' slack
   and its FF hold (specification, Clock tree), repairs slew, setup and
@@ -158,9 +169,11 @@ timing figure is an estimate.
   first pass, as many as a first route, and its starts stopped three times
   on DRT-1231 at pins of nets that had kept their wires (runs/route-27).
   Each router start is a process of its own, and a DRT-1231 starts it again
-  with that pin's net laid anew. Without cells the ECO swaps cells between
-  the L and SL flavours only, which keeps every wire: on route 26 that took
-  setup at SS from -114.8 ps over 2,287 endpoints to -28.2 ps over 41.
+  with that pin's net laid anew. Without cells (the default since route
+  28) the ECO swaps cells between the L and SL flavours only, which keeps
+  every wire: on route 26 that took setup at SS from -114.8 ps over 2,287
+  endpoints to -28.2 ps over 41, and on route 28 from -137.6 ps over 2,999
+  to -95.4 ps over 563.
 - The bus plan with lengths and track use measured on the routed database
   (doc/bus_plan.rst). The crossbar's output, whose name the placement's
   buffer removal drops, is found by its driving gates in the synthesis
@@ -220,35 +233,34 @@ timing figure is an estimate.
 
 ## Open
 
-- Detailed routing does not converge. Route 26's detailed route left 3,016
-  markers after pass 7, in 1 h 55 min at 14 threads and 40.4 GB, and its
-  last three passes took 3,481 only to 3,016. Route 27's ECO route, which
-  laid every net of the ECO'd block again, left 3,837 after pass 7 (2 h 46
-  min at 14 threads, 41.2 GB peak), more than route 26 in the east inner
-  column's pin channel (x 270 to 310 um) and at x 220 um in the spine.
-  About two thirds of the markers of both lie on M6 in columns at the
-  wings' bank pin channels and the spine's edges: shorts and end-of-line
-  keep-outs between the buses, and spacing to the supply stacks (1,592 of
-  route 27's 3,837 involve a supply net). The signal nets of route 26's M6
-  markers are mostly nets from the placement's repeaters (BUFx6f, BUFx5 and
-  BUFx3), whose loads are OAI22x1 gates (669 pins) and bank write-data pins
-  (410), and the banks' read data.
-- An ECO on the routed database that adds cells costs a whole detailed
-  route. On route 26's database an incremental route counted 96,310 markers
-  after its first pass, its incremental passes cannot rip up the nets that
-  kept their wires, and its starts stopped three times on DRT-1231; the
-  stage therefore lays every net again (runs/route-27). The repairs that add
-  cells would cost less before the detailed route, with margins set from
-  the gap between the global route's timing and the extracted one (127.6 ps
-  at SS on route 26). Not done.
-- Route 27's ECO repaired against route 26's wires (setup at SS -5.3 ps over
-  20 endpoints, hold met), and its route laid every wire again: extracted,
-  setup at SS misses by 133.1 ps over 245 endpoints (TNS -3.37 ns) and hold
-  at FF by 4.0 ps on one. Which paths miss was not read, and the ECO that
-  only swaps flavours, which keeps every wire, was not run on this
-  database. The memory clock pads are limited by the FF hold into the banks,
-  although the banks' hold-worst pins are write data bits with setup slack
-  to spare.
+- Detailed routing does not converge. Route 28's detailed route left 3,926
+  markers after pass 7, in 1 h 46 min at 14 threads and 40.6 GB, and its
+  last three passes took 4,765 only to 3,926; route 26 left 3,016 and route
+  27's ECO route, which laid every net again, 3,837. About two thirds of the
+  markers of each lie on M6 (2,495 of route 28's), in columns at the wings'
+  bank pin channels and the spine's edges: shorts and end-of-line keep-outs
+  between the buses, and spacing to the supply stacks. The signal nets of
+  route 26's M6 markers are mostly nets from the placement's repeaters
+  (BUFx6f, BUFx5 and BUFx3), whose loads are OAI22x1 gates (669 pins) and
+  bank write-data pins (410), and the banks' read data. Where route 28's
+  markers stand was not mapped.
+- Setup at SS misses after extraction. Route 28 lost 147.1 ps from the
+  global route's +9.5 ps to the extracted -137.6 ps, and the flavour swaps
+  took back 42.2 ps to -95.4 ps over 563 endpoints, against 86.6 ps on
+  route 26. In the flow's timing of the final database (`make
+  endpoint-classes`) 507 of the 561 failing endpoints are bank write data,
+  and sign-off's worst paths start at the launch port's read pointer copy
+  (banks 9, 8 and 12) and the return buffer's slot state (bank 3), on the
+  buses that cross the wings. The new path into `ret_ready` is not among
+  them. An ECO on the routed database that adds cells costs a whole
+  detailed route: on route 26's database an incremental route counted
+  96,310 markers after its first pass and stopped three times on DRT-1231,
+  and laying every net again took 2 h 46 min and ended at -133.1 ps (route
+  27, commit 70f8c19). The repairs that add cells would cost less before
+  the detailed route, with margins set from the gap between the global
+  route's timing and the extracted one (127.6 to 147.1 ps at SS). Not done.
+  The memory clock pads are limited by the FF hold into the banks, although
+  the banks' hold-worst pins are write data bits with setup slack to spare.
 - The hand-off views are built by `make views` and read back by `make
   views-check`, but only on route 14's first pass, which is not a closing
   database (doc/views.rst). The models' output hold is optimistic, they
@@ -256,27 +268,35 @@ timing figure is an estimate.
 - Placing each bank's write-data select at its wing's spine side, as the bus
   plan has it, cost 6,000 cells and 71 ps at placement; its route did not
   finish in the time given and was not judged. The flow keeps it off.
-- Static IR drop in sign-off is 3.25% on VDD and 3.82% on VSS on route 26,
-  against 3% (route-1: 6.4% and 29.5%). The worst VSS point is a memory
-  clock buffer in the east wing. The flow's own estimate on a placed
-  database had read 5.5% and 6.6% at a uniform toggle rate
-  (runs/placement-17); the two were not compared on one database.
+- Static IR drop in sign-off is 3.44% on VDD and 4.48% on VSS on route 28
+  (route 26: 3.25% and 3.82%), against 3% (route-1: 6.4% and 29.5%). The
+  worst VDD point is a clock buffer in the west wing (x 112.0, y 51.6 um).
+  The flow's own estimate on a placed database had read 5.5% and 6.6% at a
+  uniform toggle rate (runs/placement-17); the two were not compared on one
+  database.
 - Clock slew on route 26 is 71.9 ps at TT on 487 of the 15,785 clock pins,
   at the return buffer's flops under 26 clock gates of 24 flops, against
-  sign-off's 60 ps; SS and FF meet it, and the port flops meet the port
-  skew bar. Route 27 gives the stronger gate to the 77 gates whose flops
-  read over 75 ps at SS; sign-off has not read it.
-- The bank write data runs up to 423.8 um against the 115 um planned, and
-  the launch queue reaches the banks over 774 um (doc/bus_plan.rst, route
-  27).
-- Four mutants survive, and no port can observe them (specification,
-  Verification). Three change only the compaction write-back or its buffer,
-  whose data is never read before every lane's return overwrites it. One
-  changes the lane map select at launch, which picks the other half of the
-  lane map with the same result.
+  sign-off's 60 ps; SS and FF meet it. Route 28's clock check was started
+  but had not ended when its figures were taken, so its clock slew and port
+  skew after routing are not known.
+- The bank write data runs up to 466.7 um against the 115 um planned, and
+  the launch queue reaches the banks over 750 um (doc/bus_plan.rst, route
+  28).
+- Two mutants survive, and no port can observe them (specification,
+  Verification). One changes only the compaction write buffer's data, which
+  is never read before every lane's return overwrites it. The other changes
+  the lane map select at launch, which picks the other half of the lane map
+  with the same result.
 - The flat synthesis merges the eight per-unit registers of the synchronized
   reset into one flop (specification, Size), which drives every synchronous
   reset in the block.
+- Testbench limits: the launch store bound is seen at the ports only while
+  a third packet waits behind `launch_ready` low, so the last packets of a
+  launch and warps of one or two rays are not checked against it. At
+  `LANES` = 12 the mixed traffic of the random, reset, config, contention,
+  stall and sparse runs asks for up to 16 lanes and would loop without
+  advancing time, so the twelve-lane list holds only the launch, rate,
+  lock-step, starve and flood runs, which set their lane counts.
 
 ## Use
 
@@ -296,7 +316,8 @@ with the project's own checks (floorplan, reset, clock report, scan flush, bus
 plan). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `gds`, `report`, `clock-report`, `grid-drop`, `bus-plan`, `endpoint-classes`,
 `guide-layers`, `net-spans`, `picture`, `layout-picture`, `outline`,
-`size-table`, `pin-access`, `function`, `early`, `clean`. Results go to `build/scampi_lsc/`. Runs repeat
+`size-table`, `pin-access`, `function`, `early`, `clean`. Results go to
+`build/scampi_lsc/`. Runs repeat
 exactly at the default thread count, which is part of each stage's stamp.
 
 `make views` writes the hand-off views of the routed block (GDS, abstract,
