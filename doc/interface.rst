@@ -227,13 +227,13 @@ return port accepts at most one beat per cycle.
 ``ret_ready`` is low only while the return register and both entries of the
 return buffer hold beats and neither entry is sure to be written in the next
 cycle (specification, Bank ports). In functional mode and from edge ``B+3`` of
-the last reset on, it is never low for more than 3 consecutive cycles,
-whatever the other ports do. A full buffer stops the all-bank read, and the first entry
+the last reset on, it is never low for more than 3 consecutive cycles, whatever
+the other ports do. A full buffer stops the all-bank read, and the first entry
 then yields its banks only to compaction writes. After the last read a bank
 takes at most two of them, one for the warp that was being issued (directly or
-through the compaction write buffer) and one for the warp that the read
-loaded, because a warp step writes each group once. The first entry is
-therefore written by the third cycle, and ``ret_ready`` is high on the next.
+through the compaction write buffer) and one for the warp that the read loaded,
+because a warp step writes each group once. The first entry is therefore
+written by the third cycle, and ``ret_ready`` is high on the next.
 
 When no lane of a resident warp is outstanding, its step is complete and the
 warp is compacted.
