@@ -242,11 +242,23 @@ scan-shift:
 scan-shift-cases:
 	scripts/scan_shift.sh $(SCAN_DB) --broken
 
+# gaps below each signal layer's smallest spacing on the whole die, at every edge length
+METAL_GDS ?= $(BUILD)/6_final.gds
+
+.PHONY: metal-gaps metal-gaps-cases
+metal-gaps:
+	@mkdir -p $(BUILD)/reports
+	klayout -b -r scripts/metal_gaps.py -rd gds=$(METAL_GDS) -rd report=$(BUILD)/reports/metal_gaps.txt
+
+# each bad case must fail the measurement, the clean one pass
+metal-gaps-cases:
+	tests/cases/metal_gaps/run.sh $(BUILD)/metal_gaps_cases
+
 picture: place
 	openroad -python scripts/layout_picture.py $(BUILD)/3_place.odb $(BUILD)/reports/3_place.png
 
 # chains are flushed on the placed database, where they are stitched
-ci: function bench-lanes12 x-check check-floorplan check-floorplan-cases early
+ci: function bench-lanes12 x-check metal-gaps-cases check-floorplan check-floorplan-cases early
 	$(MAKE) scan-shift scan-shift-cases SCAN_DB=$(BUILD)/3_place.odb
 
 # everything from a clean checkout to GDS, then the whole sign-off and the project's own checks
@@ -254,6 +266,7 @@ ci: function bench-lanes12 x-check check-floorplan check-floorplan-cases early
 signoff: gds check-floorplan x-check clock-report
 	$(MAKE) scan-shift scan-shift-cases bus-plan
 	signoff run signoff/scampi_lsc.toml --out build/signoff/scampi_lsc -j $(THREADS) --record
+	$(MAKE) metal-gaps-cases metal-gaps
 
 clean:
 	rm -rf $(BUILD)
