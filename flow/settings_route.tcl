@@ -83,12 +83,13 @@ set grt_memory_skew_hold_margin 20
 set grt_memory_skew_passes 8
 
 # detailed routing
-# The first pass and seven repair passes (the count is the last pass's index).
-# Route 26 left 8,109 markers after pass 3, and the ECO that only swaps
-# flavours lays no wire, so the marker repair goes on here: passes 0 to 2
-# visit every window (about 30 minutes each at 14 threads), later passes
-# only the windows with markers.
-set droute_end_iteration 7
+# The first pass and sixteen repair passes (the count is the last pass's
+# index). Passes 0 to 2 visit every window (about 20 minutes each at 14
+# threads), later passes only the windows with markers, and passes 10 to 16
+# weigh existing wires twice as much. Route 28 stopped after pass 7 with
+# 3,926 markers, among them spacing faults on M1 to M3 in the spine that the
+# GDS keeps, while its passes 5 to 7 took 6.7 to 5.2 minutes each.
+set droute_end_iteration 16
 
 # finishing
 # both flavours: a gap beside SLVT cells takes SLVT fill only (DPL-0050 otherwise)
