@@ -41,6 +41,14 @@ lays every net again, ran at commit 70f8c19 (route 27, on route 26's
 database) and stays in `flow/eco.tcl` behind `eco_add_cells`, which the
 build leaves at 0.
 
+Route 28's GDS also has M1, M2 and M3 gaps under 18 nm in the spine and an
+M7 gap under 32 nm, outside the windows that sign-off's deck reads or at
+edges of 36 nm or less, which its M1.S.1 to M3.S.1 pass. `make metal-gaps`
+measures every such gap on the whole GDS and stands in for the deck there
+(a `tool:` row in `signoff/pending`). Route 29 (`runs/route-29.rst`) is
+route 28 with nine more repair passes of the detailed route, aimed at those
+faults; its result is not yet known.
+
 ## Targets and results
 
 Sign-off figures of route 28 (RTL of commit 46b1da5, stages of commit
@@ -50,7 +58,7 @@ route 26 come from the complete sign-off run on route 26 (RTL of commit
 8bb3d2b), whose figures are in `runs/signoff.csv`. Function figures (bench,
 coverage, mutants) are those of commit 183f9eb, where the 12-lane bench also
 ran. Figures of route-1 (RTL of commit 3cb80ae), the first routed GDS, and of
-route 27 (the ECO with cells on route 26's database) are named as such. Older
+route 27 (the ECO with cells on route 26's database) and of route 29 (flow of commit ee97a5f) are named as such. Older
 runs are listed in `runs/index.rst`.
 
 | Target | Specification | Measured | Where | State |
@@ -76,6 +84,7 @@ runs are listed in `runs/index.rst`.
 | clock tree | port flops within 44.4 ps of the mean, skew at most 88.9 ps, insertion at most 450 ps at SS | tree 21: register skew 61.8 ps SS and 49.7 ps FF, mean insertion 396.7 ps, port flops -27.1 to +28.3 ps SS and -20.6 to +20.0 ps FF; previous RTL after routing (route 24, extracted): skew 102.5 ps SS | runs/route-28, route-24, `make clock-report` | met before routing; open after routing |
 | detailed route | no marker | route 28: 3,926 after pass 7 (93,992 after its first pass), 2,495 of them on M6; route 26: 3,016; route 27's ECO route: 3,837 | runs/route-28, route-26, route-27 | open |
 | DRC, LVS | SIGNOFF PASS | route 28: routing check 4,008 markers in 33 rules and 1,332 shorts; 18 rules that stock blocks keep fail with 1,072 markers on the 177 of 882 windows that the deck ran on (338 M7.W.2, 238 M8.S.1, 82 M6.S.1, 72 M7.AUX.3); LVS 181 shorted nets, among them VDD to VSS; route 26: 3,071 markers, 150 shorted nets; route-1: 1,602 shorted nets | sign-off routing, drc, lvs of route 28 | open |
+| metal gaps | none below each signal layer's smallest spacing (18 nm on M1 to M3, 24 nm on M4 and M5, 32 nm on M6 and M7), whole die | route 28: gaps on M1 at (184.744, 150.291) and (205.263, 96.020) um, M2 at (181.899, 153.243) and (192.807, 107.109), M3 at (203.625, 91.284), (182.097, 153.297) and (193.185, 106.857), M7 at (192.224, 67.400); not measured on a routed GDS by `make metal-gaps`; placement 33 with its cells and grid: none | `make metal-gaps`; runs/route-29 | open |
 | static IR drop | at most 3% per rail | route 28: VDD 3.44% (24.0 mV at a clock buffer), VSS 4.48% (31.3 mV); route 26: VDD 3.25%, VSS 3.82%; route-1: VDD 6.4%, VSS 29.5% | sign-off ir of route 28 | open |
 | clock slew and port skew | sign-off's bars | not read on route 28 (the clock check had not ended when these figures were taken); tree 21 before routing meets the port skew bar (above); route 26: port skew met, clock slew 71.9 ps at TT against 60 ps on 487 of 15,785 clock pins; route-1: 146 ps slew, 93 ps port skew | sign-off clocks of route 26 | open |
 | signal slew | Liberty's limit, and 227 ps on every pin in the SDC | route 28: 1,258 pins over at SS, worst 395 ps at bank 8's write data (832 at TT, 875 at FF), with none over after the global route's repair; route 26: 1,088 pins over at SS, worst 353.6 ps; route-1: 643 pins over, worst 711 ps | sign-off electrical of route 28 | open |
@@ -243,7 +252,9 @@ timing figure is an estimate.
   route 26's M6 markers are mostly nets from the placement's repeaters
   (BUFx6f, BUFx5 and BUFx3), whose loads are OAI22x1 gates (669 pins) and
   bank write-data pins (410), and the banks' read data. Where route 28's
-  markers stand was not mapped.
+  markers stand was not mapped. Among them are the spine's M1 to M3 gaps
+  that route 28's GDS keeps. Route 29 gives the router nine more passes
+  (`droute_end_iteration` 16); its result is not yet known.
 - Setup at SS misses after extraction. Route 28 lost 147.1 ps from the
   global route's +9.5 ps to the extracted -137.6 ps, and the flavour swaps
   took back 42.2 ps to -95.4 ps over 563 endpoints, against 86.6 ps on
@@ -308,12 +319,15 @@ It calls `make ci`: `signoff run` of lock, design, bench, coverage and
 mutants, the twelve-lane runs (`make bench-lanes12`), the four-state reset
 check (`make x-check`), the flow through
 detailed placement with the floorplan and scan check and its bad cases,
-`signoff run --early` on the placed database, and the scan flush of the placed
-database with its crossed-chain case.
+`signoff run --early` on the placed database, the scan flush of the placed
+database with its crossed-chain case, and the bad cases of the metal gap
+measurement (`make metal-gaps-cases`).
 
 `make signoff` builds everything to GDS and runs the complete `signoff run`
 with the project's own checks (floorplan, reset, clock report, scan flush, bus
-plan). Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
+plan, metal gaps). `make metal-gaps` measures the gaps of the routed GDS
+(`METAL_GDS`) and writes their places to
+`build/scampi_lsc/reports/metal_gaps.txt`. Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `eco`, `final`, `gds`, `report`, `clock-report`, `grid-drop`, `bus-plan`, `endpoint-classes`,
 `guide-layers`, `net-spans`, `picture`, `layout-picture`, `outline`,
 `size-table`, `pin-access`, `function`, `early`, `clean`. Results go to
@@ -331,4 +345,7 @@ last read-back.
 
 The project needs the `signoff` command, which is its sign-off, and OpenROAD,
 OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog and KLayout, with the ASAP7 kit of the flow.
+Icarus Verilog and KLayout, with the ASAP7 kit of the flow. Where
+sign-off's deck passes a gap at a short edge on M1 to M3, or reads only a
+share of the die's windows, the project's `make metal-gaps` stands in, as its
+`tool:` row in `signoff/pending` says.
