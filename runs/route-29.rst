@@ -34,7 +34,62 @@ repeats route 28's passes 0 to 7 marker for marker (3,926 after pass 7).
 Result
 ------
 
-Not yet reached: when this record was written the detailed route was in
-pass 8, 2 h 17 min after it started. The global route took 1 h 24 min, with
-a CI run beside it. The passes after 7, the ECO, the GDS and its gap
-measurement are still to come, and no sign-off check has read this run.
+The run was stopped in pass 11 of the detailed route, about 3 h 10 min after the
+route started, for lack of time, so it reached no GDS, no ECO
+and no gap measurement. The passes after route 28's last one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 7 (route 28's last)
+     - 8
+     - 9
+     - 10
+   * - markers
+     - 3,926
+     - 3,767
+     - 3,614
+     - 3,135
+   * - on M1
+     - 15
+     - 14
+     - 5
+     - 2
+   * - on M2
+     - 111
+     - 76
+     - 62
+     - 37
+   * - on M3
+     - 94
+     - 73
+     - 71
+     - 32
+   * - on M7
+     - 337
+     - 327
+     - 310
+     - 254
+   * - minutes
+     - 5.2
+     - 7.7
+     - 13.7
+     - 14.6
+
+Pass 10, the first at twice the shape cost, took 479 markers off where
+passes 8 and 9 took about 155 each, and the M1 to M3 markers fell from 220
+to 71. M6 still holds 2,204 of the 3,135.
+
+The router's marker report after pass 8 (``5_route_drc.rpt-8.rpt``) places
+a marker at seven of the issue's eight places: M1 spacing at (184.744,
+150.291), M2 spacing and shorts at (181.899, 153.243) and (192.807,
+107.109), M3 spacing at (203.625, 91.284) and (182.097, 153.297), an M3
+short beside (193.185, 106.857), and M7 spacing beside an M6 short at
+(192.224, 67.400). The M1 gap at (205.263, 96.020) has no marker after pass
+8. So the faults are the detailed route's unfinished windows, which the
+router also counts, rather than shapes that it takes as legal.
+
+Not done: passes 11 to 16, the ECO, the GDS, ``make metal-gaps`` on it, and
+every sign-off check. At about 15 minutes a pass, passes 11 to 16 need about
+1 h 30 min more than route 28's detailed route.
